@@ -1,0 +1,197 @@
+BBRX design review
+==================
+
+The plan of BBRX was reviewed against the requirements before design work
+began. The review worked concrete cases through the plan and recomputed its
+budgets, and it kept only faults that it could show with a failing case. Its
+findings are grouped by ordinary operation (O), limits, errors and mode
+changes (L), and budgets (B). The plan was fixed as stated below, and
+*BBRX specification* is the fixed plan.
+
+Findings P1 to P5 came later, from reading the plan against the requirements.
+They are settled in *BBRX interface*.
+
+The last column names the testbench run (by its ``+test=`` plusarg) or the
+flow run that covers each finding. No run has been made yet for this
+revision, so all rows are marked planned. Results are added here as the runs
+are made, and a later change to the architecture gets the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - A load from halfword 16r + 5 spans words 8r + 2 to 8r + 10. With one
+       row address for all banks, lanes 11 to 15 read row r instead of
+       r + 1, and bank 2 would have to give both rows in one cycle.
+     - high
+     - Each bank gets its own row, the next row for banks below the start
+       word. A carry register keeps the split bank's upper word, so an ascending
+       row stream loads once per cycle at any offset. Any other odd-offset
+       load takes one extra cycle.
+     - ``+test=random_ops`` (planned)
+   * - O2
+     - Passes that only moved the sample phase within one window repeated
+       the previous interval's work (8 new of 25). A cellular interval of 50
+       cycles could not be filled from 32 combinations, and the long-code
+       accumulators reached under 3% of alignments.
+     - high
+     - A pass is one code phase at the newest alignment. The code register
+       holds ``TAPS`` + 49 chips and pass p uses chips p to p + ``TAPS`` -
+       1, so no two passes repeat. Pass counts of 25 and 50, and dwell
+       accumulators for long codes.
+     - ``+test=workload``, ``+test=workload_cell``, ``+test=acquire_wlan``,
+       ``+test=acquire_cell`` (planned)
+   * - O3
+     - With every WLAN cycle used, a switch to ``clk_cl`` while 44 MS/s
+       still arrive fills the 64-entry FIFO in 4.8 us, and it never drains.
+     - medium
+     - Passes start when a sample arrives and the rest of the interval is
+       cut when samples wait. Cuts are counted, and the model cuts alike.
+       Switch runs use a pass count that both clocks sustain. P4 later
+       changed when a cut happens.
+     - ``+test=switch`` (planned)
+   * - L3
+     - A full FIFO had no defined behaviour, so samples could be lost without
+       a trace.
+     - medium
+     - A sample that finds the FIFO full is dropped and sets a sticky
+       overflow flag.
+     - ``+test=overflow`` (planned)
+   * - O4
+     - A complete store row could wait up to 100 cycles, so a sequencer
+       pacing itself by sample count loads last lap's data. The store unit
+       could also overwrite unread rows while the datapath is stalled.
+     - medium
+     - A row is written within 8 cycles, with a forced one-cycle hold only
+       then. The committed-row count is a status register and a ``WAIT``
+       condition, and an overrun flag is set against the rows that the
+       sequencer has released. Both orders are given in *BBRX interface*.
+     - ``+test=workload`` (store writing, no stall), ``+test=overflow``
+       (overrun) (planned)
+   * - L1
+     - A second select write 4 ns after the first reaches the switch while
+       the new branch is turning on. Both branches pulse and ``clk_core``
+       shows a phase of tens of picoseconds. ``hresetn`` clearing the select
+       register does the same.
+     - high
+     - The switch takes a new select only when idle, and a write during a
+       switch is held. The applied select lives in the switch with a busy
+       bit. ``hresetn`` never starts a switch, and ``core_rst_n`` turns both
+       branches off in their own domains.
+     - ``+test=switch_stress`` (planned)
+   * - L2
+     - During a switch ``clk_core`` stops for 1.8 to 3.9 ns while
+       ``op_ready`` and ``sym_valid`` keep their values, so neighbours on
+       their own clocks duplicate a symbol or lose an operation. A core reset
+       with the clock stopped does the same.
+     - high
+     - Both ports go quiet around every switch, from the old source's last
+       edge to the 8th edge of the new one. The core reset forces them low
+       without a clock.
+     - ``+test=switch``, ``+test=switch_stress``, ``+test=resets`` (planned)
+   * - L4
+     - After ``smp_rst_n`` alone the delay line still holds 95 old instants,
+       and an armed trigger can sync across the gap. At power-on the unknown
+       delay line reaches the trigger. A short core reset leaves the FIFO
+       pointers offset.
+     - medium
+     - Each FIFO side is held empty until the other acknowledges its reset.
+       After a core or sample reset or an overflow the trigger stays
+       disarmed and the accumulators clear until 4·``TAPS`` new samples have
+       entered.
+     - ``+test=resets``, four-state reset simulation (planned)
+   * - L5
+     - Release synchronizers on ``hresetn`` and ``smp_rst_n`` keep the logic
+       in reset for two more edges, so an AHB transfer or a sample in the
+       first cycle after the reset is lost.
+     - medium
+     - The senders release both in step with their clocks, so they are used
+       as synchronous resets and timed as port inputs. Only ``core_rst_n``
+       has release synchronizers.
+     - ``+test=resets`` (planned)
+   * - B1
+     - Pin to root through an ICG, an OR and a separate test mux costs 75 to
+       120 ps at SS, and an ASAP7 tree of this size 260 to 300 ps, so 350 ps
+       fails. Asking for SLVT first for the tree also makes flops SLVT and
+       breaks the 32% limit.
+     - high
+     - Insertion is split into 70 ps pin to root (test mux merged into the
+       switch's output gate, SLVT cells beside the pins), 250 ps of tree
+       (SLVT clock buffers only, M5 and M6 with a non-default rule) and
+       30 ps for derates.
+     - first clock-tree run with the insertion, skew and mode-match script,
+       SLVT share script (planned)
+   * - B2
+     - The stage budget of 820 ps counted the registers as logic. With the
+       scan flop's clock-to-output and setup and the derates it is about
+       700 ps (620 ps between distant branches), and a one-stage 8x8
+       multiplier misses it.
+     - high
+     - Budget restated. The multiplier takes two stages ahead of the
+       single-cycle accumulate.
+     - placed timing at SS (planned)
+   * - B3
+     - The south-east quarter was given 24,300 cells and the FIFO, 61% local
+       utilization for the most wire-dense logic. Macro area came from
+       Liberty (2,981 um²) instead of the LEF outlines (3,043 um²), and the
+       taps were left out.
+     - medium
+     - Only the ingest and the matched filter stay in that quarter, with
+       room to spill west under the lower bank row. Trigger and store move
+       beside the memory. Region areas are stated, and the outline uses the
+       LEF areas and the taps.
+     - floorplan check script in CI, first placement's density map
+       (planned)
+   * - B4
+     - Fed over the whole M9 pins, the drop reads under 1% and proves
+       nothing. Fed at one bump-sized point at about 1.5 W/mm², it reads
+       about 2.9%.
+     - medium
+     - Sign-off is fed at 16 um patches on the M9 straps, each rail on a
+       50 um grid. The 2% is not shared with a parent level, because the
+       block is flat and holds the whole path from bump to cell.
+     - whole sign-off run's ir check with the stated ``power.sources``
+       (planned)
+   * - P1
+     - A 73-chip cellular code peaks in several passes, pass p 4p samples
+       after pass 0. Counting the store delay from the peak's sample index
+       moves the stored block by up to 196 samples with whichever pass won.
+     - medium
+     - The sync index is the peak index less 4 x code phase, and the delay
+       counts from it. A delay of W + 4P + 8 or more is never late.
+     - ``+test=acquire_cell`` (planned)
+   * - P2
+     - A write that lands between two odd-offset loads of a stream leaves
+       the old word in the carry register, and the second load returns it.
+     - high
+     - Every memory write, by a ``STORE`` or a store-unit row, clears the
+       carry register.
+     - ``+test=random_ops`` (planned)
+   * - P3
+     - The applied clock select had no defined power-on value, since it must
+       survive a core reset and ``hresetn`` never starts a switch.
+     - high
+     - It returns to ``clk_wl`` only when ``hresetn`` and ``core_rst_n`` are
+       asserted together for at least 3 ``hclk`` cycles, as at power-on. A
+       reset of one domain alone keeps it.
+     - ``+test=switch_stress``, four-state reset simulation (planned)
+   * - P4
+     - The FIFO's synchronizer makes sample intervals of 24 and 26 cycles.
+       Cutting whenever one sample waits loses pass 24, and with it the
+       second dwell segment.
+     - medium
+     - Passes are cut only when two or more samples wait.
+     - ``+test=jitter`` (planned)
+   * - P5
+     - After a reset of one domain alone, the core-side configuration copy
+       and the register file disagree.
+     - medium
+     - An update starts by itself after either reset ends. After a core
+       reset ``op_ready`` stays low and the trigger idle until it lands.
+     - ``+test=resets`` (planned)

@@ -1,0 +1,256 @@
+BBRX integration notes
+======================
+
+BBRX is the spread-spectrum receiver baseband of the combo modem, delivered as
+one flat hard block on ASAP7. There is one instance per chip. Its outline is
+an L with a 3:2 bounding box and the north-east quarter cut out for the front
+end's decimator, next to the radio. The first estimate is about 217 x 145 um
+with a notch of about 108 x 72 um, and the outline is fixed from the first
+synthesis. Port and register behaviour is specified in *BBRX interface*, and
+the design in *BBRX specification*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Frequency
+     - Notes
+   * - ``clk_wl``
+     - WLAN synthesizer
+     - 1,100 MHz
+     - 50% duty cycle, since the shortest ``clk_core`` phase is half its
+       period
+   * - ``clk_cl``
+     - cellular synthesizer
+     - 768 MHz
+     - asynchronous to ``clk_wl``
+   * - ``clk_smp``
+     - front end, forwarded with the samples
+     - 44 MHz (WLAN), 15.36 MHz (cellular)
+     - asynchronous
+   * - ``hclk``
+     - fabric
+     - 250 MHz
+     - asynchronous
+   * - ``scan_clk``
+     - tester
+     - 100 MHz
+     - scan shift only
+
+The synthesizers and the front end must share a reference, so that a sample
+interval is 25 core cycles in WLAN and 50 in cellular. ``clk_core`` is made
+inside the block by a glitch-free switch between ``clk_wl`` and ``clk_cl``,
+and it is not a port.
+
+Both synthesizer clocks must run from a ``CLKSEL`` write until ``CLKSTAT``
+bit 1 has fallen, because each branch of the switch turns off and on in its
+own clock's domain. The applied source must also run when ``core_rst_n`` is
+released.
+
+Clock latency at the core ports
+-------------------------------
+
+The operation port and the soft-symbol port are timed against the mean
+arrival of ``clk_core`` at their port registers. Insertion delay is at most
+350 ps from either synthesizer pin, and the two modes agree within 25 ps at
+every port register. A single latency therefore serves both modes, and the
+sequencer and the channel decoder can time these ports against it. Their own
+clocks from the same synthesizer pins should be balanced to that latency.
+
+The figure itself comes from the first clock-tree run. It will be carried in
+the block's Liberty view, and this note will give it then.
+
+Port timing
+-----------
+
+The block is signed off with the input and output delays below. Minimum
+delays are 0 unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - WLAN
+     - Cellular
+   * - ``op_valid``, ``op_data``, ``sym_ready`` (in)
+     - mean ``clk_core`` arrival at the port registers
+     - 410 ps
+     - 585 ps
+   * - ``op_ready``, ``sym_valid``, ``sym_data`` (out)
+     - mean ``clk_core`` arrival at the port registers
+     - 365 ps
+     - 520 ps
+   * - AHB-Lite, ``hresetn`` included (in and out)
+     - mean ``hclk`` arrival
+     - 1.8 ns
+     - 1.8 ns
+   * - sample port, ``smp_rst_n`` included (in)
+     - ``clk_smp`` pin
+     - 50% of the period (11.36 ns)
+     - 50% of the period (32.55 ns)
+
+In scan shift every port is timed at 40% of the ``scan_clk`` period (4.0 ns),
+in and out, against the mean ``scan_clk`` arrival.
+
+The sample port is timed against the ``clk_smp`` pin, because the front end
+forwards that clock with the data. ``core_rst_n`` is asynchronous and has no
+budget. All ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF
+load, and a neighbour with a weaker driver or a longer wire must buffer.
+
+Resets
+------
+
+All resets are asserted low.
+
+- ``core_rst_n`` is asynchronous. The block synchronizes its release.
+- ``hresetn`` and ``smp_rst_n`` must be released in step with ``hclk`` and
+  ``clk_smp``, within the port budgets above. A transfer in the first cycle
+  after either ends is taken.
+
+At power-on:
+
+1. Assert ``hresetn`` and ``core_rst_n`` together for at least 3 ``hclk``
+   cycles, with ``hclk`` running. This is the only way the block's clock
+   selection returns to ``clk_wl``.
+2. Assert ``smp_rst_n`` for at least 4 ``clk_smp`` cycles, with ``clk_smp``
+   running.
+3. Release the resets in any order, with ``clk_wl`` running for the release
+   of ``core_rst_n``.
+4. ``op_ready`` rises once the configuration update that starts by itself
+   after the resets has landed. The sequencer waits for it.
+
+A reset of one domain alone keeps the clock selection. After ``hresetn``
+alone ``CLKSEL`` reads 0 while ``CLKSTAT`` bit 0 still gives the applied
+source, and the trigger and store unit are stopped. The full rules are in
+*BBRX interface*, section Resets.
+
+Clock switch
+------------
+
+1. Write ``CLKSEL`` with the new source.
+2. Poll ``CLKSTAT`` bit 1 until it falls.
+
+The switch takes at most 6 cycles of ``clk_cl`` (7.81 ns) in either direction.
+Around it ``op_ready`` and ``sym_valid`` are low from the old source's last
+edge through the first 8 edges of the new source, and the first transfer can
+take place at the 9th edge. The sequencer and the channel decoder must have
+switched their own clocks within those 8 quiet cycles, which last 7.27 ns on
+``clk_wl`` and 10.42 ns on ``clk_cl``. The exact rule is in *BBRX
+interface*, section Clock switch.
+
+When the front end changes its sample rate, we recommend a pulse on
+``smp_rst_n`` so that the delay line restarts and no correlation mixes the
+two rates. The pass count in ``MFCTRL`` should not exceed the core cycles per
+sample (25 in WLAN, 50 in cellular, 17 while ``clk_cl`` runs and 44 MS/s
+arrive), or the surplus passes are cut and counted in ``CUTS``.
+
+Configuration update
+--------------------
+
+The core works on a copy of the configuration, which it takes at one
+clock edge.
+
+1. Write ``MFCTRL``, ``THR1``, ``THR2``, ``WINDOW``, ``DELAY``, ``STORECFG``,
+   ``CODE0`` and ``CODE1`` as needed.
+2. Write ``CTRL`` with the arm bit to start an update that carries the arm,
+   or write ``UPDATE`` to load the set alone (it acts as a stop).
+3. ``CLKSTAT`` bit 3 stays high until the core has taken the set. Writes made
+   meanwhile get wait states, so software need not poll.
+
+Details are in *BBRX interface*, section Configuration update.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge
+   * - synthesizer clocks
+     - ``clk_wl``, ``clk_cl``
+     - notch inner corner, side by side
+   * - sample port and core reset
+     - ``clk_smp``, ``smp_rst_n``, ``smp_valid``, ``smp_a_i``,
+       ``smp_a_q``, ``smp_b_i``, ``smp_b_q``, ``core_rst_n``
+     - notch inner edges
+   * - operation port
+     - ``op_valid``, ``op_data[63:0]``, ``op_ready``
+     - west, south half
+   * - AHB-Lite
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``,
+       ``hsize``, ``hwdata``, ``hready``, ``hrdata``, ``hreadyout``,
+       ``hresp``
+     - west, north half
+   * - soft symbols
+     - ``sym_valid``, ``sym_data[31:0]``, ``sym_ready``
+     - south
+   * - scan clock and mode
+     - ``scan_clk``, ``test_mode``
+     - notch
+   * - scan data
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, east of the symbol port
+
+Signal pins and routing stay on M1 to M7.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS. M8 and M9 over the block carry
+its power mesh only, and the chip's bumps land on the M9 mesh. The block
+therefore holds the whole on-die path from bump to cell, and the static IR
+drop limit of 2% per rail is all its own.
+
+The drop is signed off with VDD and VSS each fed at 16 um patches on the M9
+straps on a 50 um grid. The figure holds for bumps placed at least that
+densely over the block, and the chip must not route over the block on M8 or
+M9. Each vector bank is taken at 1.2 mW and the FIFO macro at 0.6 mW
+(estimates, since the kit's SRAM models are typical only). The block's total
+power comes from the sign-off power check on the workload.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+shifted at up to 100 MHz by ``scan_clk`` with ``test_mode`` and ``scan_en``
+high. With ``test_mode`` high, ``scan_clk`` drives ``clk_core`` and the
+``hclk`` and ``clk_smp`` trees inside the block. Each chain lies in one clock
+domain. In functional operation ``scan_clk``, ``test_mode``, ``scan_en`` and
+``scan_in`` must be held low. The chain lengths come from scan insertion and
+will be given here.
+
+Hand-off views
+--------------
+
+The hand-off views come from make targets of the project's Makefile, built
+from a clean checkout. The names of those targets are still to be fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed layout with the macros merged
+   * - LEF
+     - outline, pins and obstructions
+   * - Liberty
+     - timing model of the block, with the clock latency above
+   * - netlist
+     - the final Verilog netlist
+   * - SPEF
+     - extracted parasitics of the final layout
+   * - SDC
+     - one file per mode (``wlan``, ``cellular``, ``shift``), with a written
+       reason for every exception
+
+The clock switch simulation results come from the testbench's switch runs
+(``+test=switch`` and ``+test=switch_stress``) and are handed over with the
+views.

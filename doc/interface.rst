@@ -88,7 +88,9 @@ At each rising edge of ``clk_smp`` with ``smp_valid`` high and ``smp_rst_n``
 high, the four 10-bit values form one sample instant. It enters the 64-entry
 sample FIFO unless the FIFO is full. A sample that finds the FIFO full is
 dropped, and the sticky overflow flag (``STATUS`` bit 8) is set in the core
-within a few ``clk_core`` cycles.
+within a few ``clk_core`` cycles. The core then also discards every sample
+that was queued before the gap, so that the delay line restarts with samples
+from after it only.
 
 The core takes samples from the FIFO in order. Each one enters the delay line
 and gets the next sample index, a 16-bit count that starts at 0 with the first
@@ -411,7 +413,16 @@ Commands:
 
 - arm clears the sticky flags, the committed rows and the released rows,
   stops the store unit and starts a search;
-- stop returns the trigger to idle and stops the store unit.
+- stop returns the trigger to idle and stops the store unit;
+- arm and stop written together act as stop.
+
+A CTRL write while the core is in reset completes, but its command is lost:
+the update at the end of the reset acts as a stop. An ``hresetn`` that falls
+while an update is pending can leave the core with a mix of old and reset
+values, which the update after ``hresetn`` replaces. CLKSTAT bit 2 (core in
+reset) is high from the first ``hclk`` edge after ``core_rst_n`` falls until
+the first status word captured after the core has left reset reaches the
+``hclk`` side, so a status read never returns values from before the reset.
 
 Acquisition
 -----------
@@ -521,7 +532,9 @@ A write of CLKSEL is a request. When the switch is idle and the request
 differs from the applied source, the applied source takes the request at the
 ``hclk`` edge that ends the write, CLKSTAT bit 1 rises, and the switch
 starts. A request made while the switch is busy is kept and taken when the
-switch is idle. So back-to-back writes end on the last value written, through
+switch is idle. CLKSTAT bit 1 stays high while a kept request differs from
+the applied source, so two back-to-back switches show no idle cycle between
+them. So back-to-back writes end on the last value written, through
 complete switches only.
 
 The switch proper runs from the ``hclk`` edge at which the applied source
@@ -567,7 +580,9 @@ Resets
 
 - ``op_ready`` and ``sym_valid`` fall as soon as ``core_rst_n`` falls, with no
   clock, and stay low until the update after the reset has landed.
-- During a core reset the sample port takes no samples.
+- During a core reset, and for about 7 ``clk_smp`` cycles after it while
+  the two FIFO sides agree that they are empty, the sample port takes no
+  samples.
 - ``smp_rst_n`` must be low for at least 4 ``clk_smp`` cycles. The FIFO is then
   empty on both sides when it rises, and a sample in the first cycle after it
   is taken.

@@ -144,7 +144,7 @@ module bbrx
   logic         mem_hold;
   logic [255:0] store_words;
   logic [255:0] bank_words;
-  logic [31:0]  low_word;
+  logic [15:0]  low_word;                 // upper half of the carried word
   logic [3:0]   load_offset;
   logic         load_valid;
   logic [1:0]   load_dest;

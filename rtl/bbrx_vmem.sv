@@ -62,6 +62,8 @@ module bbrx_vmem (
   // STORE UNIT ROW ARBITRATION
   // A row takes the bank stage only when no operation or second access
   // claims it. After eight refused cycles mem_hold keeps the next cycle free.
+  // The issue stage decides a cycle ahead of E1, so mem_hold in cycle t
+  // keeps memory operations out of cycle t+1.
   logic       row_go;
   logic [2:0] row_wait;
   logic       row_force;
@@ -87,7 +89,7 @@ module bbrx_vmem (
     end
   end
 
-  assign mem_hold = split_pending | row_force;
+  assign mem_hold = split_load | (row_force & ~row_go);
 
   // CARRY TAG
   // The tag names word w0 + 8 of the last odd load from its issue on, ahead
@@ -276,6 +278,6 @@ module bbrx_vmem (
   assign low_word = carry_high;
 
   // CHECKS
-  hold_respected: assert property (@(posedge clk) disable iff (!rst_n) mem_hold |-> !mem_valid);
+  hold_respected: assert property (@(posedge clk) disable iff (!rst_n) mem_hold |=> !mem_valid);
 
 endmodule

@@ -208,7 +208,6 @@ module bbrx
     .rst_n              (rst_core_n),
     .scan_en            (scan_en),
     .cfg_load           (cfg_load),
-    .cmd_arm            (cmd_arm),
     .cfg_pass_count     (cfg_pass_count),
     .cfg_antenna        (cfg_antenna),
     .cfg_dwell_segments (cfg_dwell_segments),

@@ -230,8 +230,10 @@ module bbrx_clkswitch (
   // period comes out as 454 or 455 ps, so the bound is 454 ps.
   localparam longint MIN_PHASE_PS = 454;
 
+  // The first edge has no earlier one to measure from, which $past shows as
+  // time zero, so it is skipped.
   phase_check: assert property (
-    @(edge clk_core) !$isunknown({clk_core, $past(clk_core)}) |-> ($time - $past($time) >= MIN_PHASE_PS)
+    @(edge clk_core) (!$isunknown({clk_core, $past(clk_core)}) && ($past($time) > 0)) |-> ($time - $past($time) >= MIN_PHASE_PS)
   ) else $error("clk_core phase shorter than 454.5 ps");
 
 endmodule

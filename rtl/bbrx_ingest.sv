@@ -74,6 +74,7 @@ module bbrx_ingest (
   logic         acknowledge;
   logic         reset_pending;              // core side reset, FIFO not yet restarted
   logic         drain;
+  logic         pop_taken;
   logic         restart_now;
   logic         overflow_event;
   logic         read_pending;
@@ -220,7 +221,11 @@ module bbrx_ingest (
   assign read_gray_next = read_binary_next[5:0] ^ read_binary_next[6:1];
   assign restart_now = request_seen & ~restart_done;
   assign overflow_event = (overflow_seen ^ overflow_last) & ~request_seen & ~reset_pending;
-  assign read_step = sample_pop | (drain & (occupancy != 7'd0));
+  // A pop decided on a count from before a restart or an overflow drain can
+  // arrive with the count already forced to zero. It is void: the pointer
+  // stays and no data follows, and the matched filter drops it on the restart.
+  assign pop_taken = sample_pop & (sample_waiting != 7'd0);
+  assign read_step = pop_taken | (drain & (occupancy != 7'd0));
   assign occupancy_base = write_binary_core - read_binary;
   assign sample_waiting = (request_seen | reset_pending | drain) ? 7'd0 : occupancy;
 
@@ -290,7 +295,7 @@ module bbrx_ingest (
       sample_data_valid <= 1'b0;
       sample_restart <= 1'b0;
     end else begin
-      read_pending <= sample_pop & ~restart_now & ~overflow_event;
+      read_pending <= pop_taken & ~restart_now & ~overflow_event;
       sample_data_valid <= read_pending & ~restart_now & ~overflow_event;
       sample_restart <= restart_now | overflow_event;
     end
@@ -314,7 +319,7 @@ module bbrx_ingest (
   end
 
   pop_not_empty: assert property (
-    @(posedge clk_core) disable iff (!rst_core_n) sample_pop |-> (sample_waiting != 7'd0)
+    @(posedge clk_core) disable iff (!rst_core_n) sample_pop & ~sample_restart |-> (sample_waiting != 7'd0)
   ) else $error("sample_pop with an empty FIFO");
 
 endmodule

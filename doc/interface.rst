@@ -3,7 +3,8 @@ BBRX interface
 
 This note gives what is seen at the ports and registers of BBRX, the dual-mode
 receiver baseband. It is written so that the block can be verified from it.
-Times count in cycles of the clock named for each port. ``TAPS`` is 24.
+Times count in cycles of the clock named for each port. ``TAPS``, the
+correlator length, is 16, so a code holds ``TAPS`` + 49 = 65 chips.
 
 Ports
 -----
@@ -377,7 +378,7 @@ apply on ``hresetn``.
      - RW
      - 0
      - chips of correlator 0, chip 16w + n in bits [2n+1:2n] of word w;
-       chips above 72 are ignored
+       chips above 64 are ignored
    * - 0x120 to 0x130
      - CODE1
      - RW
@@ -432,7 +433,7 @@ Correlation
 
 The delay line holds the last 4·``TAPS`` sample instants. D[0] is the newest,
 D[4·TAPS - 1] the oldest. Correlator c reads antenna ``MFCTRL[8+c]`` and its
-code chips c_0 to c_72. Pass p of the newest alignment gives
+code chips c_0 to c_64. Pass p of the newest alignment gives
 
    X = sum over k = 0 to TAPS-1 of D[4·(TAPS-1-k)] · conj(c_(p+k))
 
@@ -447,9 +448,12 @@ passes, the passes left over are cut and added to CUTS. One waiting sample
 never cuts an interval, so the jitter of the FIFO's synchronizer costs no
 passes.
 
-After a core reset, a reset of the sample side or a FIFO overflow, no result
-is produced, no dwell runs and the trigger does not leave the searching state
-with a window until 4·``TAPS`` new samples have entered the line (STATUS bit 4).
+After a core reset, a reset of the sample side or a FIFO overflow, no pass
+runs, no dwell runs and the trigger does not leave the searching state with a
+window until 4·``TAPS`` new samples have entered the line (STATUS bit 4). The
+first results belong to the interval of the 4·``TAPS``-th new sample. Passes
+that a restart drops are not counted in CUTS, and PASSES does not move while
+the line fills.
 
 Dwell accumulators
 ~~~~~~~~~~~~~~~~~~
@@ -462,7 +466,8 @@ of pass TAPS·m. After the last segment its I² + Q², saturated to 32 bits, is
 sent to the trigger as a dwell result with sample index s + 4·TAPS·(S-1) and
 code phase TAPS·(S-1), and the accumulator is free again. If the pass that it
 needs does not run (a cut, or P too small), the accumulator is freed without
-a result.
+a result. S is read at each segment, so a dwell that is running when S is
+lowered ends at its next segment.
 
 Trigger
 ~~~~~~~
@@ -476,7 +481,8 @@ it is strictly greater. After the last result of interval s0 + W - 1 the peak
 is compared with THR2: when it is greater or equal, the state becomes synced
 and the sync index is peak index - 4·code phase (mod 65536); otherwise the
 trigger searches again, from the next result on. A restart of the delay line
-(see above) closes an open window without a sync.
+(see above) closes an open window without a sync. Results that reach the
+trigger in the cycle of an arm or a stop are dropped.
 
 Store unit
 ~~~~~~~~~~

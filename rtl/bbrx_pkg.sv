@@ -2,7 +2,7 @@
 package bbrx_pkg;
 
   // SIZES
-  localparam int TAPS = 24;                 // correlator length, set from the first synthesis
+  localparam int TAPS = 16;                 // correlator length, set from the first synthesis
   localparam int LINE = 4 * TAPS;           // delay line depth in sample instants
   localparam int CODE_CHIPS = TAPS + 49;    // chips held per correlator
   localparam int MAX_PASSES = 50;

@@ -2,10 +2,10 @@ include = "signoff/bbrx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/bbrx/synth/bbrx.v"
-def = "build/bbrx/final/bbrx.def"
-gds = "build/bbrx/final/bbrx.gds"
+synth = "build/flow/synth/synth.v"
+def = "build/flow/6_placed.def"
 
+# MODES
 [[mode]]
 name = "wlan"
 sdc = ["constraints/wlan.sdc"]
@@ -18,9 +18,47 @@ sdc = ["constraints/cellular.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# MACROS
 [[macro]]
 name = "fakeram7_256x32"
 
+# The kit's model of the register file has other ports than its views.
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hsize", "haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every transfer is a whole word, so the size, the byte address and the BUSY/NONSEQ distinction are not decoded"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# FAULTS
+[[fault]]
+name = "turned_bank"
+build = "tclsh tests/faults/turn_macro.tcl"
+command = "make check-floorplan CHECK_DEF=build/flow/fault_turned.def"
+says = "not N or FN"
+
+[[fault]]
+name = "moved_pin"
+build = "tclsh tests/faults/move_pin.tcl"
+command = "make check-floorplan CHECK_DEF=build/flow/fault_moved.def"
+says = "not the west edge"
+
+[[fault]]
+name = "symbol_queue_without_reset"
+patch = "tests/faults/symout_no_reset.patch"
+command = "make reset-check"
+says = "RESET FAIL"

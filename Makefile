@@ -1,0 +1,115 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build/flow
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD PLATFORM_DIR
+
+RTL ?= rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/flow.sdc constraints/clocks.sdc
+SETUP := flow/setup.tcl flow/cells.tcl $(SDC)
+
+include tools/tools.mk
+
+# STAGES
+# $(call stage,NAME,INPUTS,COMMAND) runs COMMAND unless the content of INPUTS and the command
+# itself are what they were at the last run that passed, as kept in BUILD/NAME.hash.
+define stage
+@mkdir -p $(BUILD)
+@sum=$$( (sha256sum $(2); echo '$(subst ','',$(3)) $(PLATFORM_DIR)') | sha256sum | cut -c1-32); \
+if [ -f $(BUILD)/$(1).hash ] && [ "$$(cat $(BUILD)/$(1).hash)" = "$$sum" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  rm -f $(BUILD)/$(1).hash; echo "$(1): running"; start=$$(date +%s); \
+  $(3); \
+  echo "$$sum" > $(BUILD)/$(1).hash; echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+fi
+endef
+
+layout_stage = $(call stage,$(1),$(2) flow/$(3).tcl $(SETUP),$(call layout,flow/$(3).tcl,$(BUILD)/$(1).log))
+
+.PHONY: all synth floorplan global place picture ci ci-flow equivalence early check-floorplan reset-check bench test clean
+
+all: place picture
+
+synth:
+	@mkdir -p $(BUILD)/synth
+	$(call stage,synth,$(RTL) tools/synth.tcl flow/cells.tcl $(SDC),$(call synthesize,$(BUILD)/synth,constraints/flow.sdc,$(RTL)))
+	@grep -h "^cells\|^registers\|^area" $(BUILD)/synth/synth_results.txt
+
+floorplan: synth
+	$(call layout_stage,1_floorplan,$(BUILD)/synth/synth.v,floorplan)
+	$(call layout_stage,2_power,$(BUILD)/1_floorplan.odb,power)
+	$(call layout_stage,3_scan,$(BUILD)/2_power.odb,scan_swap)
+
+global: floorplan
+	$(call layout_stage,4_global,$(BUILD)/3_scan.odb,global_place)
+	$(call layout_stage,5_stitched,$(BUILD)/4_global.odb,scan_stitch)
+
+place: global
+	$(call layout_stage,6_placed,$(BUILD)/5_stitched.odb,detail_place)
+	$(call stage,timing_wlan,$(BUILD)/6_placed.odb flow/report_timing.tcl constraints/wlan.sdc $(SETUP), \
+	  MODE=wlan $(call layout,flow/report_timing.tcl,$(BUILD)/timing_wlan.log))
+	$(call stage,timing_cellular,$(BUILD)/6_placed.odb flow/report_timing.tcl constraints/cellular.sdc $(SETUP), \
+	  MODE=cellular $(call layout,flow/report_timing.tcl,$(BUILD)/timing_cellular.log))
+	@grep -h "^placed" $(BUILD)/timing_wlan.rpt $(BUILD)/timing_cellular.rpt
+
+# PICTURE
+# The placed layout with cells and macros, drawn by OpenROAD from the DEF.
+picture: place
+	PICTURE_DEF=$(BUILD)/6_placed.def PICTURE_PNG=$(BUILD)/bbrx_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
+	@ls -l $(BUILD)/bbrx_placed.png
+
+# CONTINUOUS INTEGRATION
+# Through global placement and stitching. Every stage stops on a constraint that names or does
+# nothing, and the checks stop on an unconstrained endpoint, an illegal macro or a supply pin
+# that is not on its net.
+ci-flow: global
+	$(call stage,checks,$(BUILD)/5_stitched.odb flow/check_flow.tcl $(SETUP), \
+	  $(call layout,flow/check_flow.tcl,$(BUILD)/checks.log))
+
+equivalence: global
+	$(call stage,equivalence,$(RTL) $(BUILD)/5_stitched.functional.v tools/equivalence.yaml, \
+	  $(call equivalence,$(BUILD)/equivalence,$(BUILD)/5_stitched.functional.v,$(BUILD)/synth/stages))
+
+early: global
+	signoff run signoff/bbrx.toml --early $(BUILD)/5_stitched.def
+
+CHECK_DEF ?= $(BUILD)/5_stitched.def
+check-floorplan: global
+	PLACED_DEF=$(CHECK_DEF) $(call check,flow/check_floorplan.tcl)
+
+ci: ci-flow equivalence early check-floorplan
+
+# RESET CHECK
+# Four-state simulation of the RTL from an unknown start: every control output is known once the
+# resets have acted.
+reset-check:
+	@mkdir -p $(BUILD)/reset
+	@printf '%s\n' $(RTL) sim/*.sv tests/reset/bbrx_reset_tb.sv > $(BUILD)/reset/files.f
+	@$(call simulate,$(BUILD)/reset/files.f,bbrx_reset_tb,$(BUILD)/reset/reset.log) \
+	  || { grep -m5 "RESET FAIL\|rror" $(BUILD)/reset/reset.log; false; }
+	@grep "^RESET PASS" $(BUILD)/reset/reset.log
+
+# SIGN-OFF OF THE SOURCES
+# Lock, design description, the testbench and its mutants.
+bench:
+	signoff run signoff/bbrx.toml --only lock,design,bench,mutants --out build/signoff-sources
+
+# TEST
+# What continuous integration runs: each step is reported, and a failed step fails the test.
+TEST_STEPS := bench ci-flow equivalence early check-floorplan reset-check
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(BUILD)

@@ -61,7 +61,8 @@ place: global
 picture: place
 	PICTURE_DEF=$(BUILD)/6_placed.def PICTURE_PNG=$(BUILD)/bbrx_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	@ls -l $(BUILD)/bbrx_placed.png
+	convert $(BUILD)/bbrx_placed.png -resize 900x -colors 32 doc/bbrx_placed.png
+	@ls -l doc/bbrx_placed.png
 
 # CONTINUOUS INTEGRATION
 # Through global placement and stitching. Every stage stops on a constraint that names or does

@@ -9,5 +9,5 @@ read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins: the power grid would cover them.
-save_image -resolution 0.12 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution 0.16 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -31,3 +31,12 @@ Runs
      -
      - 10,903 cells
      - taps_sizing
+   * - placement 1, TAPS 16
+     - detailed placement
+     - +28.5 wlan, +312.0 cellular (ideal clocks)
+     - 0
+     - +21.7 (ideal)
+     -
+     -
+     - 9,268 cells and taps, 50.9% of L core
+     - placement_1

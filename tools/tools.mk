@@ -1,3 +1,4 @@
+# needs: gatesyn laypnr poppy eqcheck
 # SYNTHESIS
 # $(call synthesize,OUT,SDC,SOURCES)
 synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1

@@ -159,7 +159,7 @@ are made, and a later change to the architecture gets the same review.
      - whole sign-off run's ir check with the stated ``power.sources``
        (planned)
    * - P1
-     - A 73-chip cellular code peaks in several passes, pass p 4p samples
+     - A 65-chip cellular code peaks in several passes, pass p 4p samples
        after pass 0. Counting the store delay from the peak's sample index
        moves the stored block by up to 196 samples with whichever pass won.
      - medium

@@ -82,9 +82,11 @@ Units
 -----
 
 ``TAPS`` (in ``bbrx_pkg``) is the correlator length and the parameter that
-moves size most. It is planned at 24 and accepted from 16 to 32, and it is
-set once from the first synthesis to come nearest 50,000 cells. The cell
-counts below are estimates for ``TAPS`` = 24.
+moves size most. It was planned at 24 and is accepted from 16 to 32, and it
+is set once from the first synthesis to come nearest 50,000 cells. The first
+synthesis gave 56,487 cells at 24 and 52,606 at 16, so ``TAPS`` is 16 (see
+the run record on sizing). The cell counts below are the plan's estimates
+for ``TAPS`` = 24; the measured ones are in that record.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +175,7 @@ Matched-filter bank
 ~~~~~~~~~~~~~~~~~~~
 
 The delay line holds the last 4·``TAPS`` sample instants of both antennas,
-which is ``TAPS`` chips at four samples per chip (96 x 40 = 3,840 flops). It
+which is ``TAPS`` chips at four samples per chip (64 entries). It
 shifts once for each sample that the ingest delivers, behind its own clock
 gate, and each new sample is a new alignment.
 
@@ -181,9 +183,9 @@ Each of the two correlators reads every fourth entry of one antenna, chosen
 by ``MFCTRL``. Its adder trees therefore take operands from the whole length
 of the line. A tap is ±1±j, so a term is a sign choice and a swap of I and Q,
 and no multiplier is needed. A term lies within ±1,024, so the I and Q sums of
-24 terms fit in 16 bits.
+up to 32 terms fit in 16 bits.
 
-The code registers hold ``TAPS`` + 49 = 73 chips for each correlator, the
+The code registers hold ``TAPS`` + 49 = 65 chips for each correlator, the
 core-side copy of ``CODE0`` and ``CODE1``. A working code window of the same
 length is loaded from the code register when an interval starts and shifts by
 one chip for each pass. The taps read its lowest ``TAPS`` chips, so pass p sees
@@ -197,7 +199,7 @@ the newest alignment, and no two passes repeat, so the bank sustains two
 distinct correlations per core cycle in both modes. Passes are cut only when
 two or more samples are waiting. The FIFO's synchronizer makes WLAN sample
 intervals of 24 and 26 core cycles, and cutting on one waiting sample would
-lose pass 24 and with it the second dwell segment. Run and cut passes are
+lose pass 24, the last pass of the WLAN count. Run and cut passes are
 counted in ``PASSES`` and ``CUTS``, and the reference model cuts alike. The
 exact rule is in *BBRX interface*, section Correlation.
 
@@ -207,8 +209,9 @@ chips of the code as they enter the line. Start, segment and release rules are
 in *BBRX interface*, section Dwell accumulators. Three segments of 16-bit sums
 need 18 bits each for I and Q.
 
-The magnitude squared of a pass is at most 2 x 24,576² (under 2^31), so it
-needs no saturation. A three-segment dwell can exceed 32 bits, so its result
+The magnitude squared of a pass is at most 2 x (32 x 1,024)² = 2^31 at the
+largest accepted ``TAPS``, so it fits 32 bits unsigned and needs no
+saturation. A three-segment dwell can exceed 32 bits, so its result
 saturates. The adder trees and the squares are each pipelined in at least two
 stages. Each result goes to the trigger with its sample index, code phase and
 correlator.
@@ -227,9 +230,9 @@ the strongest result inside it is kept with its sample index and code phase,
 and at the window's end the peak is tested against the second threshold.
 
 On sync the trigger gives a code-aligned sync index, the peak index less four
-times the code phase. A 73-chip code peaks in several passes, and pass p peaks
+times the code phase. A 65-chip code peaks in several passes, and pass p peaks
 4p samples after pass 0, so a delay counted from the raw peak index would move
-the stored block by up to 196 samples with whichever pass won. The rules are in
+the stored block by up to 196 samples (pass 49) with whichever pass won. The rules are in
 *BBRX interface*, section Trigger.
 
 Store unit
@@ -624,8 +627,10 @@ Utilization counts cells, taps and macros over the L-shaped core, not over the
 bounding box.
 
 The outline is fixed from the first synthesis by the same arithmetic with the
-measured cell area, and it joins the locked limits at RTL freeze. The measured
-figures replace this estimate in a later revision of this note.
+measured cell area, and it joins the locked limits at RTL freeze. At
+``TAPS`` = 16 synthesis gave 54,420 cells and 8,001 um² of cells, which with
+the macros, the taps and the 12% gives an L core of 24,189 um², a 3:2 box of
+223.56 x 149.04 um and a notch of 111.78 x 74.52 um (first placement run).
 
 Regions
 ~~~~~~~
@@ -800,7 +805,7 @@ model. Each run is chosen by a plusarg.
    * - ``+test=acquire_wlan``
      - acquisition of a Barker-spread preamble, trigger, store delay
    * - ``+test=acquire_cell``
-     - acquisition of a 73-chip pilot segment with dwell, code-aligned sync
+     - acquisition of a 65-chip pilot segment with dwell, code-aligned sync
        index
    * - ``+test=resets``
      - each reset alone in mid-traffic, an access in the first cycle after
@@ -829,10 +834,8 @@ the CI flow equal to the RTL.
 Open in this revision
 ---------------------
 
-- ``TAPS`` and the outline. Both come from the first synthesis, and the cell
-  counts and areas above are estimates until then.
 - Clock tree. Insertion delay, skew, the mode match at the port registers and
   the SLVT share come from the first clock-tree run.
-- Routing and sign-off. No placement, routing or sign-off run has been made
-  yet, and neither has any testbench run. Cell power, and with it the IR
-  drop, comes from the first whole sign-off run.
+- Routing and sign-off. The design is placed (first placement run) but not
+  routed, and no whole sign-off run has been made. Cell power, and with it
+  the IR drop, comes from the first whole sign-off run.

@@ -32,3 +32,11 @@ check = laypnr -threads 8 -no_splash -exit $(1)
 # $(call simulate,FILELIST,TOP,LOG): a four-state simulation from an unknown start; it fails on
 # $error or a failed assertion.
 simulate = poppy sim -f $(1) --top $(2) > $(3) 2>&1
+
+# $(call simulate_netlist,FILELIST,TOP,LOG): a gate-level netlist with the cells' timing left
+# out, from an unknown start; it fails on $error.
+simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps --threads 4 -f $(1) --top $(2) > $(3) 2>&1
+
+# $(call check_database,SCRIPT): a check of the project's, or the builder of one of its faults,
+# that reads a database itself, in OpenROAD's commands.
+check_database = laypnr -threads 4 -no_splash -exit $(1)

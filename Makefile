@@ -95,6 +95,76 @@ reset-check:
 	  || { grep -m5 "RESET FAIL\|rror" $(BUILD)/reset/reset.log; false; }
 	@grep "^RESET PASS" $(BUILD)/reset/reset.log
 
+# SCAN SHIFT
+# Every chain of a stitched or routed netlist shifts in four-state simulation, against the
+# lengths and end flops in the stitcher's report. The kit models only the R flavor, and the L and
+# SL cells behave alike, so they are simulated from renamed copies. The clock gate's model comes
+# from sim/, as in the RTL simulation, so the kit's is dropped.
+SCAN_NETLIST ?= $(BUILD)/5_stitched.v
+SCAN_REPORT ?= $(BUILD)/5_stitched.log
+SCAN_OUT ?= $(BUILD)/scan
+SCAN_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+.PHONY: scan-check scan-fault clock-check clock-fault vt-check vt-fault
+
+scan-check:
+	@for input in $(SCAN_NETLIST) $(SCAN_REPORT); do \
+	  test -f $$input || { echo "scan-check: no $$input"; exit 1; }; \
+	done
+	@rm -rf $(SCAN_OUT) && mkdir -p $(SCAN_OUT)/cells
+	@for flavor in R L SL; do \
+	  for model in $(SCAN_MODELS); do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" -e '/^module ICGx2_ASAP7_75t_R /,/^endmodule/d' \
+	      $$model > $(SCAN_OUT)/cells/$${flavor}_$$(basename $$model); \
+	  done; \
+	done
+	@tclsh tests/scan/chains.tcl $(SCAN_REPORT) $(SCAN_OUT)
+	@{ echo $(SCAN_NETLIST); ls $(SCAN_OUT)/cells/*.v; echo -f tests/scan/files.f; \
+	  echo +incdir+$(SCAN_OUT); echo +chains=$(SCAN_OUT)/chains.txt; } > $(SCAN_OUT)/files.f
+	@$(call simulate_netlist,$(SCAN_OUT)/files.f,bbrx_scan_tb,$(SCAN_OUT)/scan.log) \
+	  || { grep -v ": warning:" $(SCAN_OUT)/scan.log | tail -25; false; }
+	@sed -n '/^chain  flops/,$$p' $(SCAN_OUT)/scan.log
+
+# A copy of SCAN_NETLIST with one chain cut (FAULT=cut) or two chains crossed (FAULT=cross), in
+# $(BUILD)/fault_scan_KIND.v.
+scan-fault:
+	tclsh tests/faults/break_chain.tcl $(FAULT) $(SCAN_NETLIST) $(BUILD)/fault_scan_$(FAULT).v
+
+# CLOCK TREE
+# Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
+# registers, in both functional modes, one corner a session.
+CHECK_DB ?= $(BUILD)/7_cts.odb
+CLOCK_CORNERS ?= SS TT FF
+CLOCK_PARASITICS ?= placement
+CLOCK_OUT ?= $(BUILD)/clocks
+
+clock-check:
+	@mkdir -p $(CLOCK_OUT)
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  log=$(CLOCK_OUT)/clocks_$$corner.log; \
+	  CHECK_DB=$(CHECK_DB) CORNER=$$corner PARASITICS=$(CLOCK_PARASITICS) \
+	    $(call check_database,flow/check_clocks.tcl) > $$log 2>&1 || failed=1; \
+	  sed -n '/^clock check at/,$$p' $$log | grep . || tail -5 $$log; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# A copy of CHECK_DB with a delay cell before one port register (FAULT=register) or in the WLAN
+# branch ahead of the merge gate (FAULT=branch), in $(BUILD)/fault_clock_KIND.odb.
+clock-fault:
+	FAULT=$(FAULT) GOOD_DB=$(CHECK_DB) BAD_DB=$(BUILD)/fault_clock_$(FAULT).odb \
+	  $(call check_database,tests/faults/delay_clock.tcl)
+
+# SLVT SHARE
+vt-check:
+	CHECK_DB=$(CHECK_DB) $(call check_database,flow/check_vt.tcl)
+
+# A copy of CHECK_DB with logic swapped to SLVT over the limit (FAULT=share) or with one SLVT
+# scan flop (FAULT=flop), in $(BUILD)/fault_vt_KIND.odb.
+vt-fault:
+	FAULT=$(FAULT) GOOD_DB=$(CHECK_DB) BAD_DB=$(BUILD)/fault_vt_$(FAULT).odb \
+	  $(call check_database,tests/faults/swap_slvt.tcl)
+
 # SIGN-OFF OF THE SOURCES
 # Lock, design description, the testbench and its mutants.
 bench:

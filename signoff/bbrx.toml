@@ -62,3 +62,21 @@ name = "symbol_queue_without_reset"
 patch = "tests/faults/symout_no_reset.patch"
 command = "make reset-check"
 says = "RESET FAIL"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "make scan-fault FAULT=cut"
+command = "make scan-check SCAN_NETLIST=build/flow/fault_scan_cut.v"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "delayed_wlan_branch"
+build = "make clock-fault FAULT=branch"
+command = "make clock-check CHECK_DB=build/flow/fault_clock_branch.odb CLOCK_CORNERS=SS"
+says = "MISS:"
+
+[[fault]]
+name = "slvt_over_share"
+build = "make vt-fault FAULT=share"
+command = "make vt-check CHECK_DB=build/flow/fault_vt_share.odb"
+says = "MISS: SLVT"

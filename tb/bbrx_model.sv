@@ -3,9 +3,13 @@
 package bbrx_model_pkg;
 
   // SIZES
-  localparam int TAPS = 24;
-  localparam int LINE = 4 * TAPS;
-  localparam int CODE_CHIPS = 73;
+  // The correlator length is the design's one parameter, so it comes from the design's package.
+  import bbrx_pkg::*;
+  export bbrx_pkg::TAPS;
+  export bbrx_pkg::LINE;
+  export bbrx_pkg::CODE_CHIPS;
+
+  localparam int CODE_WORDS = (CODE_CHIPS + 15) / 16;
   localparam int MAX_PASSES = 50;
   localparam int DWELLS = 8;
   localparam int LANES = 16;
@@ -130,7 +134,7 @@ package bbrx_model_pkg;
     bit [31:0] window;
     bit [31:0] delay;
     bit [31:0] storecfg;
-    bit [31:0] code[2][5];
+    bit [31:0] code[2][CODE_WORDS];
 
     function new();
       set_defaults();
@@ -155,9 +159,9 @@ package bbrx_model_pkg;
         REG_DELAY: delay = value;
         REG_STORECFG: storecfg = value;
         default: begin
-          if (address >= REG_CODE0 && address <= REG_CODE0 + 16 && address[1:0] == 0)
+          if (address >= REG_CODE0 && address < REG_CODE0 + 4 * CODE_WORDS && address[1:0] == 0)
             code[0][(address - REG_CODE0) / 4] = value;
-          if (address >= REG_CODE1 && address <= REG_CODE1 + 16 && address[1:0] == 0)
+          if (address >= REG_CODE1 && address < REG_CODE1 + 4 * CODE_WORDS && address[1:0] == 0)
             code[1][(address - REG_CODE1) / 4] = value;
         end
       endcase
@@ -224,6 +228,7 @@ package bbrx_model_pkg;
     sample_t line[LINE];                     // line[0] is the newest
     bit [15:0] next_index;
     int filled;
+    longint attempted;                       // passes of every interval since the core reset, run or cut
 
     // dwell accumulators
     bit dwell_busy[2][DWELLS];
@@ -231,7 +236,10 @@ package bbrx_model_pkg;
     int dwell_segment[2][DWELLS];
     longint dwell_i[2][DWELLS];
     longint dwell_q[2][DWELLS];
+    int dwell_starts;
     int dwell_results;
+    int dwell_freed;
+    bit dwell_uncertain;                     // a start met an accumulator freed in the same interval
 
     // trigger
     int state;
@@ -246,6 +254,7 @@ package bbrx_model_pkg;
     bit [15:0] store_start;
     bit late;
     bit overrun;
+    bit overflow;
     bit start_uncertain;
     int store_taken;
     bit [31:0] row_words[$];
@@ -254,12 +263,17 @@ package bbrx_model_pkg;
 
     function new(bbrx_settings settings);
       cfg = settings;
+      dwell_starts = 0;
+      dwell_results = 0;
+      dwell_freed = 0;
+      dwell_uncertain = 0;
       core_reset();
     endfunction
 
     function void core_reset();
       next_index = 0;
       filled = 0;
+      attempted = 0;
       foreach (dwell_busy[c, d]) dwell_busy[c][d] = 0;
       state = TRIG_IDLE;
       peak = '{default: 0};
@@ -268,6 +282,7 @@ package bbrx_model_pkg;
       store_state = STORE_OFF;
       late = 0;
       overrun = 0;
+      overflow = 0;
       start_uncertain = 0;
       row_words.delete();
       committed = 0;
@@ -282,9 +297,11 @@ package bbrx_model_pkg;
       if (state == TRIG_WINDOW) state = TRIG_SEARCH;
     endfunction
 
+    // Dwell accumulators are not touched by a command.
     function void arm();
       late = 0;
       overrun = 0;
+      overflow = 0;
       committed = 0;
       released = 0;
       store_state = STORE_OFF;
@@ -299,13 +316,28 @@ package bbrx_model_pkg;
       row_words.delete();
     endfunction
 
+    function bit storing();
+      return store_state == STORE_ON || store_state == STORE_LATE;
+    endfunction
+
     function bit [15:0] status();
       bit [15:0] value = 0;
       value[3:2] = state[1:0];
       value[4] = filled >= LINE;
+      value[5] = storing();
+      value[8] = overflow;
       value[9] = overrun;
       value[10] = late;
       return value;
+    endfunction
+
+    // STATUS bits that the model knows at this moment
+    // Whether the store unit counts as storing while it counts its delay is not fixed, so bit 5 is
+    // compared only while it is stopped or well into a store.
+    function bit [15:0] status_mask();
+      bit [15:0] mask = 16'h071C;
+      if (store_state == STORE_OFF || (store_state == STORE_ON && store_taken >= 4)) mask[5] = 1;
+      return mask;
     endfunction
 
     // correlation of pass p of one correlator at the newest alignment
@@ -372,54 +404,65 @@ package bbrx_model_pkg;
       end
     endfunction
 
+    // one correlator's pass at the dwell accumulators
+    // S is read at each segment, so a dwell ends at the first segment that reaches the current S.
+    function void dwell_pass(int c, int p, bit [15:0] index, longint sum_i, longint sum_q,
+                             output bit valid, output result_t out);
+      int segments = cfg.segments();
+      valid = 0;
+      out = '{default: 0};
+      for (int d = 0; d < DWELLS; d++) begin
+        if (dwell_busy[c][d] && p == TAPS * dwell_segment[c][d]
+            && index == 16'(dwell_start[c][d] + 4 * TAPS * dwell_segment[c][d])) begin
+          dwell_i[c][d] += sum_i;
+          dwell_q[c][d] += sum_q;
+          dwell_segment[c][d]++;
+          if (dwell_segment[c][d] >= segments) begin
+            dwell_busy[c][d] = 0;
+            valid = 1;
+            out.index = index;
+            out.phase = TAPS * (dwell_segment[c][d] - 1);
+            out.corr = c;
+            out.dwell = 1;
+            out.mag = magnitude(dwell_i[c][d], dwell_q[c][d], 1);
+            dwell_results++;
+          end
+        end
+      end
+
+      // new dwell
+      if (segments > 1 && p == 0 && magnitude(sum_i, sum_q, 0) >= cfg.thr1) begin
+        bit started = 0;
+        for (int d = 0; d < DWELLS; d++) begin
+          if (!dwell_busy[c][d]) begin
+            dwell_busy[c][d] = 1;
+            dwell_start[c][d] = index;
+            dwell_segment[c][d] = 1;
+            dwell_i[c][d] = sum_i;
+            dwell_q[c][d] = sum_q;
+            dwell_starts++;
+            started = 1;
+            break;
+          end
+        end
+        if (!started)
+          for (int d = 0; d < DWELLS; d++)
+            if (index == 16'(dwell_start[c][d] + 4 * TAPS * dwell_segment[c][d])) dwell_uncertain = 1;
+      end
+    endfunction
+
     function void interval(bit [15:0] index);
       int count = cfg.passes();
-      int segments = cfg.segments();
       longint sum_i[2];
       longint sum_q[2];
       result_t r;
+      attempted += count;
       for (int p = 0; p < count; p++) begin
         result_t dwell_out[2];
         bit dwell_valid[2];
         for (int c = 0; c < 2; c++) begin
           correlate(c, p, sum_i[c], sum_q[c]);
-          dwell_valid[c] = 0;
-        end
-
-        // dwell accumulators of this pass
-        if (segments > 1) begin
-          for (int c = 0; c < 2; c++) begin
-            for (int d = 0; d < DWELLS; d++) begin
-              if (dwell_busy[c][d] && p == TAPS * dwell_segment[c][d]
-                  && index == 16'(dwell_start[c][d] + 4 * TAPS * dwell_segment[c][d])) begin
-                dwell_i[c][d] += sum_i[c];
-                dwell_q[c][d] += sum_q[c];
-                dwell_segment[c][d]++;
-                if (dwell_segment[c][d] == segments) begin
-                  dwell_busy[c][d] = 0;
-                  dwell_valid[c] = 1;
-                  dwell_out[c].index = index;
-                  dwell_out[c].phase = TAPS * (segments - 1);
-                  dwell_out[c].corr = c;
-                  dwell_out[c].dwell = 1;
-                  dwell_out[c].mag = magnitude(dwell_i[c][d], dwell_q[c][d], 1);
-                  dwell_results++;
-                end
-              end
-            end
-            if (p == 0 && magnitude(sum_i[c], sum_q[c], 0) >= cfg.thr1) begin
-              for (int d = 0; d < DWELLS; d++) begin
-                if (!dwell_busy[c][d]) begin
-                  dwell_busy[c][d] = 1;
-                  dwell_start[c][d] = index;
-                  dwell_segment[c][d] = 1;
-                  dwell_i[c][d] = sum_i[c];
-                  dwell_q[c][d] = sum_q[c];
-                  break;
-                end
-              end
-            end
-          end
+          dwell_pass(c, p, index, sum_i[c], sum_q[c], dwell_valid[c], dwell_out[c]);
         end
 
         for (int c = 0; c < 2; c++) begin
@@ -435,13 +478,13 @@ package bbrx_model_pkg;
       end
 
       // accumulators whose pass did not run
-      if (segments > 1) begin
-        for (int c = 0; c < 2; c++)
-          for (int d = 0; d < DWELLS; d++)
-            if (dwell_busy[c][d] && index == 16'(dwell_start[c][d] + 4 * TAPS * dwell_segment[c][d])
-                && TAPS * dwell_segment[c][d] >= count)
-              dwell_busy[c][d] = 0;
-      end
+      for (int c = 0; c < 2; c++)
+        for (int d = 0; d < DWELLS; d++)
+          if (dwell_busy[c][d] && index == 16'(dwell_start[c][d] + 4 * TAPS * dwell_segment[c][d])
+              && TAPS * dwell_segment[c][d] >= count) begin
+            dwell_busy[c][d] = 0;
+            dwell_freed++;
+          end
       trigger_close(index);
     endfunction
 
@@ -536,6 +579,8 @@ package bbrx_model_pkg;
 
     function new();
       foreach (m_known[h]) m_known[h] = 0;
+      foreach (op_count[k]) op_count[k] = 0;
+      executed = 0;
       core_reset();
     endfunction
 
@@ -762,6 +807,8 @@ package bbrx_model_pkg;
     bit [15:0] rows_seen;
 
     function new();
+      words_received = 0;
+      rows_seen = 0;
       registers = new();
       core = new();
       acquisition = new(core);
@@ -770,7 +817,9 @@ package bbrx_model_pkg;
       datapath.acquisition = acquisition;
     endfunction
 
-    // the core takes the register set; a CTRL write carries its command, any other update stops
+    // The core takes the register set. A CTRL write carries its command, arm with stop acts as stop, and
+    // any other update stops. Commands are given while no result is on its way, so the results that the
+    // core drops in the cycle of a command do not arise.
     function void update(bit from_ctrl, bit arm, bit stop_command);
       core.copy(registers);
       if (!from_ctrl || stop_command) acquisition.stop();

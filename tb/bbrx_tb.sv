@@ -24,9 +24,11 @@ module bbrx_tb;
   assign neighbour_clk = (clk_wl & neighbour_on_wl) | (clk_cl & neighbour_on_cl);
 
   // RESETS AND PORTS
-  logic core_rst_n = 0;
-  logic hresetn = 0;
-  logic smp_rst_n = 0;
+  // Each reset starts high and falls at 0.3 ns, so that a flop with an asynchronous reset sees an edge
+  // from any start state.
+  logic core_rst_n = 1;
+  logic hresetn = 1;
+  logic smp_rst_n = 1;
   logic smp_valid = 0;
   logic [9:0] smp_a_i = 0;
   logic [9:0] smp_a_q = 0;
@@ -231,6 +233,10 @@ module bbrx_tb;
   bit smp_send = 0;
   bit model_feed = 1;
   bit core_in_reset = 1;
+  int blind_edges = 0;                      // clk_smp edges after a core reset in which no sample is taken
+  bit probe_blind = 0;                      // samples are driven into that time all the same
+  bit capture_unfed = 0;
+  sample_t unfed[$];                        // samples taken while the model is not fed
   bit [31:0] noise_seed = 32'h0bad_5eed;
   int noise_amplitude = 25;
   bit burst_on = 0;
@@ -292,20 +298,25 @@ module bbrx_tb;
   always @(posedge clk_wl) wl_cycles++;
 
   always @(posedge clk_smp) begin
+    bit blind;
+    blind = blind_edges > 0;
+    if (blind) blind_edges--;
     smp_rises++;
     if (smp_rises > 1) interval_seen[int'(wl_cycles - wl_cycles_last)]++;
     wl_cycles_last = wl_cycles;
-    if (smp_valid === 1'b1 && smp_rst_n === 1'b1 && !core_in_reset) begin
+    if (smp_valid === 1'b1 && smp_rst_n === 1'b1 && !core_in_reset && !blind) begin
       samples_taken++;
       if (model_feed) begin
         model.acquisition.sample_enters(presented);
         model.datapath.advance();
+      end else if (capture_unfed) begin
+        unfed.push_back(presented);
       end
     end
   end
 
   always @(negedge clk_smp) begin
-    if (smp_send) begin
+    if (smp_send && (blind_edges == 0 || probe_blind)) begin
       presented = make_sample(model_feed ? model.acquisition.next_index : 16'(samples_driven));
       smp_a_i = presented.a_i;
       smp_a_q = presented.a_q;
@@ -318,10 +329,18 @@ module bbrx_tb;
     end
   end
 
+  // the samples that the front end will send next, with the noise left where it was
+  function automatic void predict_samples(int count, ref sample_t samples[$]);
+    bit [31:0] saved = noise_seed;
+    samples.delete();
+    for (int n = 0; n < count; n++) samples.push_back(make_sample(16'(model.acquisition.next_index + n)));
+    noise_seed = saved;
+  endfunction
+
   // CODES
   function automatic void wlan_preamble(ref bit [1:0] chips[$]);
     int barker[11] = '{1, -1, 1, 1, -1, 1, 1, 1, -1, -1, -1};
-    bit data[6] = '{0, 1, 1, 0, 0, 0};
+    bit data[8] = '{0, 1, 1, 0, 0, 0, 1, 0};
     int symbol = 1;
     chips.delete();
     for (int n = 0; n < CODE_CHIPS; n++) begin
@@ -350,13 +369,23 @@ module bbrx_tb;
     return word;
   endfunction
 
+  // THRESHOLDS
+  // A burst of amplitude 100 that meets all TAPS chips of a pass gives I = 200 TAPS and Q = 0.
+  function automatic bit [31:0] of_full(real fraction);
+    real full = 40000.0 * TAPS * TAPS;
+    return 32'(longint'(fraction * full));
+  endfunction
+
   // REGISTER ACCESS
   bit applied_source = 0;
+  bit cuts_expected = 0;                    // CUTS may have moved since the core reset
 
+  // A CTRL write in a core reset starts no update and its command is lost.
   task automatic reg_write(bit [11:0] address, bit [31:0] value);
     u_ahb.write(address, value);
-    check(!u_ahb.list_error[0], $sformatf("write of %03h got an ERROR response", address));
     model.registers.set_register(address, value);
+    if (core_in_reset) return;
+    if (address == REG_UPDATE || address == REG_CTRL) u_ahb.update_may_pend = 1;
     if (address == REG_UPDATE) model.update(0, 0, 0);
     if (address == REG_CTRL) model.update(1, value[0], value[1]);
   endtask
@@ -374,11 +403,16 @@ module bbrx_tb;
           $sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
   endtask
 
+  // The status registers lag the core by a few hclk cycles, so they are read a little after the update.
   task automatic wait_update_done(string what);
     bit [31:0] value;
     for (int k = 0; k < 200; k++) begin
       reg_read(REG_CLKSTAT, value);
-      if (!value[3]) return;
+      if (!value[3]) begin
+        u_ahb.update_may_pend = 0;
+        repeat (10) @(posedge hclk);
+        return;
+      end
     end
     fail($sformatf("%s: configuration update still pending (CLKSTAT %08h)", what, value));
   endtask
@@ -392,7 +426,7 @@ module bbrx_tb;
   endtask
 
   task automatic write_codes(bit [1:0] chips0[$], bit [1:0] chips1[$]);
-    for (int w = 0; w < 5; w++) begin
+    for (int w = 0; w < CODE_WORDS; w++) begin
       reg_write(REG_CODE0 + 4 * w, code_word(chips0, w));
       reg_write(REG_CODE1 + 4 * w, code_word(chips1, w));
     end
@@ -403,24 +437,18 @@ module bbrx_tb;
     wait_update_done("arm");
   endtask
 
-  // With THR1 at 0 the first interval after the arm syncs, so the arm lands while no sample is on its way.
-  task automatic arm_paused();
+  // A command lands while no sample is on its way, so no result meets it in the trigger.
+  task automatic command_paused(bit [31:0] command, string what);
+    bit sending = smp_send;
     smp_send = 0;
     repeat (3) @(posedge clk_smp);
-    arm();
-    smp_send = 1;
+    reg_write(REG_CTRL, command);
+    wait_update_done(what);
+    smp_send = sending;
   endtask
 
-  task automatic arm_paused_single();
-    smp_send = 0;
-    repeat (3) @(posedge clk_smp);
-    arm();
-    @(posedge clk_smp);
-    smp_send = 1;
-    @(posedge clk_smp);
-    smp_send = 0;
-    poll_state(3, 1000.0, "single sample");
-    smp_send = 1;
+  task automatic arm_paused();
+    command_paused(32'h1, "arm");
   endtask
 
   task automatic poll_state(int state, realtime limit_ns, string what);
@@ -435,12 +463,21 @@ module bbrx_tb;
                    model.acquisition.state));
   endtask
 
+  // The model commits a row as its last sample enters, ahead of the core, except in a late store whose
+  // first sample it does not know yet.
+  function automatic bit rows_ahead(bit [15:0] rows);
+    if (model.acquisition.store_state == STORE_LATE || model.datapath.ignore_wait) return 0;
+    return 16'(model.acquisition.committed - rows) >= 16'h8000;
+  endfunction
+
   task automatic wait_rows(int rows, realtime limit_ns, string what);
     bit [31:0] value;
     realtime limit = $realtime + limit_ns;
     while ($realtime < limit) begin
       reg_read(REG_ROWS, value);
       model.rows_seen = value[15:0];
+      check(!rows_ahead(value[15:0]), $sformatf("%s: ROWS %0d ahead of the model's %0d", what, value[15:0],
+                                                 model.acquisition.committed));
       if (value[15:0] >= rows) return;
       #40;
     end
@@ -470,6 +507,7 @@ module bbrx_tb;
       if (poll_rows) begin
         reg_read(REG_ROWS, value);
         model.rows_seen = value[15:0];
+        check(!rows_ahead(value[15:0]), $sformatf("ROWS %0d ahead of the model's %0d", value[15:0], model.acquisition.committed));
         #150;
       end else begin
         #20;
@@ -541,19 +579,22 @@ module bbrx_tb;
   end
 
   // MEASUREMENT OVER WHOLE SAMPLE INTERVALS
-  // The PASSES register is read while no sample comes, so each read is exact, and the measured samples
+  // PASSES and CUTS are read while no sample comes, so each read is exact, and the measured samples
   // arrive back to back between two such pauses.
-  task automatic measure_intervals(int intervals, output longint passes, output longint cycles,
+  task automatic measure_intervals(int intervals, output longint passes, output longint cuts, output longint cycles,
                                    output longint operations, output longint nops);
-    bit [31:0] first_read;
-    bit [31:0] last_read;
+    bit [31:0] passes_before;
+    bit [31:0] passes_after;
+    bit [31:0] cuts_before;
+    bit [31:0] cuts_after;
     longint edges0;
     longint ops0;
     longint nops0;
     longint taken0;
     smp_send = 0;
     repeat (6) @(posedge clk_smp);
-    read_steady(REG_PASSES, first_read);
+    read_steady(REG_PASSES, passes_before);
+    read_steady(REG_CUTS, cuts_before);
     @(posedge clk_smp);
     smp_send = 1;
     taken0 = samples_taken;
@@ -570,10 +611,86 @@ module bbrx_tb;
     check(samples_taken - taken0 == intervals, $sformatf("%0d samples taken in the window, %0d sent",
                                                           samples_taken - taken0, intervals));
     repeat (6) @(posedge clk_smp);
-    read_steady(REG_PASSES, last_read);
-    passes = last_read - first_read;
+    read_steady(REG_PASSES, passes_after);
+    read_steady(REG_CUTS, cuts_after);
+    passes = 32'(passes_after - passes_before);
+    cuts = 32'(cuts_after - cuts_before);
     smp_send = 1;
   endtask
+
+  // SAMPLES, COUNTERS AND STATUS
+  // exactly count samples enter, and then the port is idle
+  task automatic send_samples(int count);
+    longint target = samples_taken + count;
+    @(posedge clk_smp);
+    #0.1;
+    smp_send = 1;
+    while (samples_taken < target) begin
+      @(posedge clk_smp);
+      #0.1;
+    end
+    smp_send = 0;
+  endtask
+
+  // PASSES and CUTS against the model while no sample is on its way
+  task automatic check_counters(string what);
+    bit [31:0] passes;
+    bit [31:0] cuts;
+    bit [31:0] attempted = 32'(model.acquisition.attempted);
+    check(!smp_send, {what, ": samples still sent while the counters are checked"});
+    read_steady(REG_PASSES, passes);
+    read_steady(REG_CUTS, cuts);
+    if (cuts_expected)
+      check(passes + cuts == attempted, $sformatf("%s: PASSES %0d and CUTS %0d, the model ran or cut %0d passes",
+                                                  what, passes, cuts, attempted));
+    else
+      check(passes == attempted && cuts == 0, $sformatf("%s: PASSES %0d and CUTS %0d, the model ran %0d passes",
+                                                        what, passes, cuts, attempted));
+  endtask
+
+  task automatic pause_samples();
+    smp_send = 0;
+    repeat (3) @(posedge clk_smp);
+  endtask
+
+  task automatic check_status(string what);
+    bit [31:0] value;
+    bit [31:0] mask = 32'(model.acquisition.status_mask());
+    bit [31:0] expected = 32'(model.acquisition.status());
+    reg_read(REG_STATUS, value);
+    check((value & mask) == (expected & mask),
+          $sformatf("%s: STATUS %08h, expected %08h under mask %08h", what, value, expected, mask));
+  endtask
+
+  task automatic check_rows(string what);
+    bit [31:0] value;
+    read_steady(REG_ROWS, value);
+    check(value[15:0] == model.acquisition.committed,
+          $sformatf("%s: ROWS %0d, the model committed %0d", what, value[15:0], model.acquisition.committed));
+  endtask
+
+  // The line fills with 4 TAPS new samples before any pass runs, and the first passes belong to the
+  // interval of the last of them.
+  task automatic fill_check(string what);
+    longint attempted_before = model.acquisition.attempted;
+    check(model.acquisition.filled == 0, {what, ": the model's line is not empty before the fill"});
+    send_samples(LINE - 1);
+    pause_samples();
+    check_counters({what, ", one sample short of a full line"});
+    check_status({what, ", one sample short of a full line"});
+    send_samples(1);
+    pause_samples();
+    check(model.acquisition.attempted == attempted_before + model.core.passes(),
+          $sformatf("%s: the model ran %0d passes on the full line", what, model.acquisition.attempted - attempted_before));
+    check_counters({what, ", line just full"});
+    check_status({what, ", line just full"});
+  endtask
+
+  function automatic bit dwell_running();
+    foreach (model.acquisition.dwell_busy[c, d])
+      if (model.acquisition.dwell_busy[c][d]) return 1;
+    return 0;
+  endfunction
 
   // OPERATION HELPERS
   function automatic void push(bit [63:0] op);
@@ -667,6 +784,8 @@ module bbrx_tb;
     hresetn = 1;
     core_rst_n = 1;
     core_in_reset = 0;
+    blind_edges = 12;
+    u_ahb.update_may_pend = 1;
     model.core_reset();
     model.registers.set_defaults();
     model.update(0, 0, 0);
@@ -739,11 +858,13 @@ module bbrx_tb;
     result_t peak = model.acquisition.peak;
     bit [31:0] info = {6'd0, peak.dwell, peak.corr, 2'd0, peak.phase, peak.index};
     check(model.acquisition.syncs > 0, $sformatf("%s: the model has no sync", what));
+    check(model.acquisition.state == TRIG_SYNCED, $sformatf("%s: the model is not synced", what));
     check(!model.acquisition.start_uncertain, $sformatf("%s: the store starts too close to the sync to judge lateness", what));
+    check(!model.acquisition.dwell_uncertain, $sformatf("%s: a dwell start met a freed accumulator", what));
     read_expect(REG_SYNCIDX, 32'(model.acquisition.sync_index), 32'h0000_FFFF, {what, ", SYNCIDX"});
     read_expect(REG_PEAKMAG, peak.mag, 32'hFFFF_FFFF, {what, ", PEAKMAG"});
     read_expect(REG_PEAKINFO, info, 32'h033F_FFFF, {what, ", PEAKINFO"});
-    read_expect(REG_STATUS, 32'(model.acquisition.status()), 32'h0000_071C, {what, ", STATUS"});
+    check_status(what);
     note($sformatf("%s: sync index %0d, peak %0d at index %0d, phase %0d, correlator %0d, dwell %0d", what,
                    model.acquisition.sync_index, peak.mag, peak.index, peak.phase, peak.corr, peak.dwell));
   endtask
@@ -771,11 +892,14 @@ module bbrx_tb;
     burst_on = 1;
   endfunction
 
-  // ends the code and lets it leave the delay line, so that no part of it reaches the next search
+  // ends the code and lets it leave the delay line and the dwell accumulators, so that no part of it
+  // reaches the next search
   task automatic end_burst();
     bit [15:0] clear = model.acquisition.next_index + LINE + 4;
     burst_on = 0;
-    while (model.acquisition.next_index != clear) @(posedge clk_smp);
+    while (16'(clear - model.acquisition.next_index) != 0 && 16'(clear - model.acquisition.next_index) < 16'h8000)
+      @(posedge clk_smp);
+    while (dwell_running()) @(posedge clk_smp);
   endtask
 
   task automatic core_reset_assert(string what);
@@ -784,6 +908,7 @@ module bbrx_tb;
     core_rst_n = 0;
     core_in_reset = 1;
     u_dec.quiet_allowed = 1;
+    u_ahb.update_may_pend = 0;
     #0.001;
     check(op_ready === 1'b0, $sformatf("%s: op_ready still high 1 ps after core_rst_n fell", what));
     check(sym_valid === 1'b0, $sformatf("%s: sym_valid still high 1 ps after core_rst_n fell", what));
@@ -795,6 +920,8 @@ module bbrx_tb;
   task automatic core_reset_release();
     core_rst_n = 1;
     core_in_reset = 0;
+    blind_edges = 12;
+    u_ahb.update_may_pend = 1;
     model.update(0, 0, 0);
   endtask
 
@@ -806,7 +933,10 @@ module bbrx_tb;
   // WORKLOAD, ONE MODE
   task automatic run_workload(bit cellular);
     bit [1:0] chips[$];
+    int pass_count = cellular ? 50 : 25;
+    int intervals = cellular ? 32 : 64;
     longint passes;
+    longint cuts;
     longint cycles;
     longint operations;
     longint nops;
@@ -823,19 +953,18 @@ module bbrx_tb;
       smp_mode = SMP_CL;
       smp_edges = 50;
       cellular_code(chips);
-      reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 0));
-      reg_write(REG_THR1, 9_200_000);
-      reg_write(REG_THR2, 11_500_000);
+      reg_write(REG_THR1, of_full(0.4));
+      reg_write(REG_THR2, of_full(0.5));
       reg_write(REG_STORECFG, storecfg(0, 0, 0, 64));
     end else begin
       smp_mode = SMP_WL;
       smp_edges = 25;
       wlan_preamble(chips);
-      reg_write(REG_MFCTRL, mfctrl(25, 0, 1, 0));
-      reg_write(REG_THR1, 10_000_000);
-      reg_write(REG_THR2, 19_500_000);
+      reg_write(REG_THR1, of_full(0.43));
+      reg_write(REG_THR2, of_full(0.85));
       reg_write(REG_STORECFG, storecfg(2, 0, 0, 64));
     end
+    reg_write(REG_MFCTRL, mfctrl(pass_count, 0, 1, 0));
     write_codes(chips, chips);
     reg_write(REG_WINDOW, 1);
     reg_write(REG_DELAY, 16);
@@ -855,7 +984,7 @@ module bbrx_tb;
     while (u_seq.sample_loads < 2 && $realtime < watchdog_ns - 5000.0) #50;
     check(u_seq.sample_loads >= 2, "workload: no load of stored samples before the measurement");
 
-    measure_intervals(cellular ? 32 : 64, passes, cycles, operations, nops);
+    measure_intervals(intervals, passes, cuts, cycles, operations, nops);
     vector_rate = real'(operations - nops) / real'(cycles);
     correlation_rate = 2.0 * real'(passes) / real'(cycles);
     $display("FIGURE vector_ops_per_cycle%s %0.4f", suffix, vector_rate);
@@ -865,7 +994,8 @@ module bbrx_tb;
     check(nops == 0, $sformatf("workload: %0d NOPs in the measured window", nops));
     check(vector_rate >= 1.0, $sformatf("workload: %0.4f vector operations per cycle", vector_rate));
     check(correlation_rate >= 2.0, $sformatf("workload: %0.4f correlations per cycle", correlation_rate));
-    read_expect(REG_CUTS, 0, 32'hFFFF_FFFF, "workload, CUTS");
+    check(passes == pass_count * intervals && cuts == 0,
+          $sformatf("workload: PASSES rose by %0d and CUTS by %0d over %0d samples", passes, cuts, intervals));
 
     // a little more traffic after the window, then the stream must match to its end
     repeat (8) @(posedge clk_smp);
@@ -873,6 +1003,8 @@ module bbrx_tb;
     stop_sequencer();
     drain(3000.0, "workload");
     check_sync("workload");
+    pause_samples();
+    check_counters("workload");
     check(u_dec.halves_checked > 1000, $sformatf("workload: only %0d symbol halves compared", u_dec.halves_checked));
     note($sformatf("workload: %0d rows committed, %0d sample loads, %0d symbol words", model.acquisition.committed,
                    u_seq.sample_loads, u_dec.received));
@@ -903,8 +1035,8 @@ module bbrx_tb;
     wlan_preamble(chips);
     write_codes(chips, chips);
     reg_write(REG_MFCTRL, mfctrl(12, 0, 1, 0));
-    reg_write(REG_THR1, 10_000_000);
-    reg_write(REG_THR2, 19_500_000);
+    reg_write(REG_THR1, of_full(0.43));
+    reg_write(REG_THR2, of_full(0.85));
     reg_write(REG_WINDOW, 1);
     reg_write(REG_DELAY, 16);
     reg_write(REG_STORECFG, storecfg(2, 0, 0, 64));
@@ -929,8 +1061,9 @@ module bbrx_tb;
     poll_rows = 0;
     stop_sequencer();
     drain(3000.0, "switch");
-    read_expect(REG_CUTS, 0, 32'hFFFF_FFFF, "switch, CUTS");
     check_sync("switch");
+    pause_samples();
+    check_counters("switch");
     check(u_seq.sample_loads >= 4, $sformatf("switch: %0d loads of stored samples", u_seq.sample_loads));
     check(u_dec.halves_checked > 1000, $sformatf("switch: only %0d symbol halves compared", u_dec.halves_checked));
   endtask
@@ -971,6 +1104,23 @@ module bbrx_tb;
     end
   endfunction
 
+  // CLKSTAT read in every hclk cycle after the writes: busy stays high until the last switch is done,
+  // and the source is then the last value written
+  function automatic void check_busy_trace(int first_read, int final_source, string what);
+    bit [31:0] last = u_ahb.list_rdata[first_read];
+    int falls = 0;
+    check(last[1], $sformatf("%s: CLKSTAT %08h, switch not busy just after the writes", what, last));
+    for (int k = first_read + 1; k < u_ahb.list_rdata.size(); k++) begin
+      bit [31:0] value = u_ahb.list_rdata[k];
+      if (last[1] && !value[1]) falls++;
+      check(!(value[1] && !last[1]), $sformatf("%s: CLKSTAT %08h after %08h, busy rose again", what, value, last));
+      if (!value[1])
+        check(value[0] == final_source, $sformatf("%s: CLKSTAT %08h, idle on the wrong source", what, value));
+      last = value;
+    end
+    check(falls == 1 && !last[1], $sformatf("%s: busy fell %0d times, last CLKSTAT %08h", what, falls, last));
+  endfunction
+
   task automatic expect_clkstat(int source, string what);
     bit [31:0] value;
     wait_switch_done(what, value);
@@ -987,15 +1137,20 @@ module bbrx_tb;
     u_seq.mode = u_seq.MODE_QUEUE;
     gap_watch = 1;
 
-    // two writes 4 ns apart: WLAN to cellular and back
+    // two writes 4 ns apart: WLAN to cellular and back through two whole switches
     queue_symbols(1);
     first = gap_rise_list.size();
     u_dec.quiet_allowed = 1;
-    u_ahb.write_pair(REG_CLKSEL, 1, REG_CLKSEL, 0);
-    #400;
+    u_ahb.clear();
+    u_ahb.add(1, REG_CLKSEL, 1);
+    u_ahb.add(1, REG_CLKSEL, 0);
+    repeat (100) u_ahb.add(0, REG_CLKSTAT, 0);
+    u_ahb.run_list();
+    check_busy_trace(2, 0, "two writes");
+    #100;
     expect_clkstat(0, "two writes");
     read_expect(REG_CLKSEL, 0, 32'h1, "two writes, CLKSEL");
-    check_gaps(first, 0, 1, 2, "two writes");
+    check_gaps(first, 0, 2, 2, "two writes");
     if (gap_rise_list.size() - first == 2)
       check(gap_rise_source[first] == 1, "two writes: first switch did not come up on clk_cl");
     check(sym_valid === 1'b1, "two writes: symbols lost");
@@ -1010,10 +1165,13 @@ module bbrx_tb;
     u_ahb.add(1, REG_CLKSEL, 1);
     u_ahb.add(1, REG_CLKSEL, 0);
     u_ahb.add(1, REG_CLKSEL, 1);
+    repeat (100) u_ahb.add(0, REG_CLKSTAT, 0);
     u_ahb.run_list();
-    #400;
+    check_busy_trace(3, 1, "three writes");
+    #100;
     expect_clkstat(1, "three writes");
     check_gaps(first, 1, 1, 3, "three writes");
+    check(gap_rise_list.size() - first != 2, "three writes: two switches, so the last one did not take the last value");
     check(sym_valid === 1'b1, "three writes: symbols lost");
     neighbours_to(1);
     u_dec.quiet_allowed = 0;
@@ -1052,6 +1210,7 @@ module bbrx_tb;
     repeat (3) @(posedge hclk);
     #1.0;
     hresetn = 1;
+    u_ahb.update_may_pend = 1;
     model.registers.set_defaults();
     model.update(0, 0, 0);
     #500;
@@ -1076,6 +1235,7 @@ module bbrx_tb;
     hresetn = 1;
     core_reset_release();
     model.registers.set_defaults();
+    model.update(0, 0, 0);
     wait_op_ready(3000.0, "power-on reset");
     expect_clkstat(0, "power-on reset");
     check(gap_rise_list.size() > first && gap_rise_source[gap_rise_list.size() - 1] == 0,
@@ -1099,10 +1259,45 @@ module bbrx_tb;
     drain(3000.0, what);
   endtask
 
+  // dwell segments that P passes complete, at most three
+  function automatic int segments_within(int passes);
+    int segments = 1;
+    while (segments < 3 && TAPS * segments < passes) segments++;
+    return segments;
+  endfunction
+
+  // A dwell of S segments that P passes cannot complete is freed at its missing pass without a result,
+  // so the trigger only ever sees single passes, none of which reaches THR2.
+  task automatic expect_dwells_freed(int passes, int segments, bit [1:0] chips[$], string what);
+    int freed = model.acquisition.dwell_freed;
+    int results = model.acquisition.dwell_results;
+    int syncs = model.acquisition.syncs;
+    bit [15:0] start;
+    bit [15:0] burst_end;
+    reg_write(REG_MFCTRL, mfctrl(passes, 0, 1, segments));
+    reg_write(REG_THR2, of_full(2.5));
+    reg_write(REG_WINDOW, 4 * TAPS + 8);
+    arm_paused();
+    start = model.acquisition.next_index + 8;
+    burst_end = start + 4 * CODE_CHIPS;
+    start_burst(chips, 2'b01, start, 100);
+    while (model.acquisition.next_index != burst_end) begin
+      @(posedge clk_smp);
+      #0.1;
+    end
+    end_burst();
+    check(model.acquisition.dwell_freed > freed, $sformatf("%s: the model freed no dwell", what));
+    check(model.acquisition.dwell_results == results, $sformatf("%s: the model gave a dwell result", what));
+    check(model.acquisition.syncs == syncs, $sformatf("%s: the model synced", what));
+    check_status(what);
+    note($sformatf("%s: %0d dwells freed without a result", what, model.acquisition.dwell_freed - freed));
+  endtask
+
   task automatic test_acquire_wlan();
     bit [1:0] chips[$];
+    bit [1:0] other[$];
     bit [15:0] start;
-    watchdog_ns = 20000.0;
+    watchdog_ns = 60000.0;
     smp_mode = SMP_WL;
     smp_edges = 25;
     power_on();
@@ -1110,17 +1305,20 @@ module bbrx_tb;
     u_seq.mode = u_seq.MODE_QUEUE;
     push_register_init(0);
 
+    // correlator 0 holds another code, so that each correlator must use its own
     wlan_preamble(chips);
-    write_codes(chips, chips);
+    cellular_code(other);
+    write_codes(other, chips);
     reg_write(REG_MFCTRL, mfctrl(25, 0, 1, 0));
-    reg_write(REG_THR1, 10_000_000);
-    reg_write(REG_THR2, 19_500_000);
+    reg_write(REG_THR1, of_full(0.43));
+    reg_write(REG_THR2, of_full(0.85));
     reg_write(REG_WINDOW, 12);
     reg_write(REG_DELAY, 12 + 4 * 25 + 8);
 
     // low rate, preamble on antenna b, so correlator 1 finds it
     reg_write(REG_STORECFG, storecfg(1, 1, 16, 8));
     arm();
+    check_status("WLAN low rate, armed");
     start_burst(chips, 2'b10, 4, 100);
     smp_send = 1;
     poll_state(3, 8000.0, "WLAN low rate");
@@ -1128,9 +1326,11 @@ module bbrx_tb;
     check_aligned("WLAN low rate", 4);
     check(model.acquisition.peak.corr == 1, "WLAN low rate: the model peak is not on correlator 1");
     readback_rows(16, 3, "WLAN low rate rows");
+    check_status("WLAN low rate, storing");
     end_burst();
 
     // high rate, both correlators on antenna b: equal results, and the first one taken stays the peak
+    write_codes(chips, chips);
     reg_write(REG_MFCTRL, mfctrl(25, 1, 1, 0));
     reg_write(REG_STORECFG, storecfg(2, 1, 40, 8));
     arm();
@@ -1141,13 +1341,38 @@ module bbrx_tb;
     check_aligned("WLAN high rate", start);
     check(model.acquisition.peak.corr == 0, "WLAN high rate: the model peak is not on correlator 0");
     readback_rows(40, 3, "WLAN high rate rows");
+    end_burst();
+
+    // two dwell segments, while 25 passes reach pass TAPS
+    reg_write(REG_THR1, of_full(0.4));
+    if (segments_within(25) >= 2) begin
+      reg_write(REG_MFCTRL, mfctrl(25, 0, 1, 2));
+      reg_write(REG_THR2, of_full(2.5));
+      reg_write(REG_WINDOW, 4 * TAPS + 8);
+      reg_write(REG_DELAY, 4 * TAPS + 8 + 4 * 25 + 8);
+      arm_paused();
+      start = model.acquisition.next_index + 8;
+      start_burst(chips, 2'b01, start, 100);
+      poll_state(3, 12000.0, "WLAN two segments");
+      check_sync("WLAN two segments");
+      check_aligned("WLAN two segments", start);
+      check(model.acquisition.peak.dwell && model.acquisition.peak.phase == TAPS,
+            $sformatf("WLAN two segments: the model peak is not a dwell result of phase %0d", TAPS));
+      end_burst();
+    end
+
+    // one segment more than 25 passes complete
+    expect_dwells_freed(25, segments_within(25) + 1, chips, "WLAN dwell beyond the pass count");
   endtask
 
   task automatic test_acquire_cell();
     bit [1:0] chips[$];
+    bit [1:0] other[$];
     bit [15:0] start;
+    bit [15:0] dwell_end;
+    int window;
     realtime unused;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 200000.0;
     power_on();
     u_dec.enabled = 1;
     switch_clock(1, unused, "switch to cellular");
@@ -1156,13 +1381,15 @@ module bbrx_tb;
     u_seq.mode = u_seq.MODE_QUEUE;
     push_register_init(0);
 
+    // correlator 1 holds another code, so that each correlator must use its own
     cellular_code(chips);
-    write_codes(chips, chips);
-    reg_write(REG_THR1, 9_200_000);
+    wlan_preamble(other);
+    write_codes(chips, other);
+    reg_write(REG_THR1, of_full(0.4));
 
     // every pass of one arrival peaks inside the window; the sync index does not depend on which won
     reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 1));
-    reg_write(REG_THR2, 11_500_000);
+    reg_write(REG_THR2, of_full(0.5));
     reg_write(REG_WINDOW, 200);
     reg_write(REG_DELAY, 200 + 4 * 50 + 8);
     reg_write(REG_STORECFG, storecfg(0, 0, 64, 16));
@@ -1176,35 +1403,66 @@ module bbrx_tb;
     end_burst();
 
     // two dwell segments: only the coherent sum reaches THR2
+    window = 4 * TAPS + 8;
     reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 2));
-    reg_write(REG_THR2, 57_000_000);
-    reg_write(REG_WINDOW, 100);
-    reg_write(REG_DELAY, 116);
-    arm();
+    reg_write(REG_THR2, of_full(2.5));
+    reg_write(REG_WINDOW, window);
+    reg_write(REG_DELAY, window + 4 * 50 + 8);
+    arm_paused();
     start = model.acquisition.next_index + 8;
     start_burst(chips, 2'b01, start, 100);
     poll_state(3, 30000.0, "cellular two segments");
     check_sync("cellular two segments");
     check_aligned("cellular two segments", start);
     check(model.acquisition.peak.dwell && model.acquisition.peak.phase == TAPS,
-          "cellular two segments: the model peak is not a dwell result of phase 24");
+          $sformatf("cellular two segments: the model peak is not a dwell result of phase %0d", TAPS));
+    readback_rows(64, 2, "cellular rows");
+    check_status("cellular, storing");
     end_burst();
 
-    // three dwell segments
+    // S lowered from 3 to 2 once the dwells at the code have started: they end at their next segment
     reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 3));
-    reg_write(REG_WINDOW, 200);
-    reg_write(REG_THR2, 69_000_000);
-    reg_write(REG_DELAY, 216);
-    arm();
+    arm_paused();
     start = model.acquisition.next_index + 8;
+    dwell_end = start + 4 * (TAPS - 1) + 4;
     start_burst(chips, 2'b01, start, 100);
-    poll_state(3, 30000.0, "cellular dwell");
-    check_sync("cellular dwell");
-    check_aligned("cellular dwell", start);
-    check(model.acquisition.peak.dwell && model.acquisition.peak.phase == 2 * TAPS,
-          "cellular dwell: the model peak is not a dwell result of phase 48");
+    while (model.acquisition.next_index != dwell_end) begin
+      @(posedge clk_smp);
+      #0.1;
+    end
+    smp_send = 0;
+    check(dwell_running(), "segments lowered: the model started no dwell at the code");
+    reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 2));
+    arm_paused();
+    smp_send = 1;
+    poll_state(3, 30000.0, "segments lowered");
+    check_sync("segments lowered");
+    check_aligned("segments lowered", start);
+    check(model.acquisition.peak.dwell && model.acquisition.peak.phase == TAPS,
+          $sformatf("segments lowered: the model peak is not a dwell result of phase %0d", TAPS));
+    end_burst();
+
+    // three dwell segments where 50 passes reach pass 2 TAPS, else the dwells are freed
+    if (segments_within(50) < 3) begin
+      expect_dwells_freed(50, 3, chips, "cellular three segments beyond the pass count");
+    end else begin
+      window = 8 * TAPS + 8;
+      reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 3));
+      reg_write(REG_WINDOW, window);
+      reg_write(REG_THR2, of_full(3.0));
+      reg_write(REG_DELAY, window + 4 * 50 + 8);
+      arm_paused();
+      start = model.acquisition.next_index + 8;
+      start_burst(chips, 2'b01, start, 100);
+      poll_state(3, 40000.0, "cellular dwell");
+      check_sync("cellular dwell");
+      check_aligned("cellular dwell", start);
+      check(model.acquisition.peak.dwell && model.acquisition.peak.phase == 2 * TAPS,
+            $sformatf("cellular dwell: the model peak is not a dwell result of phase %0d", 2 * TAPS));
+    end
     check(model.acquisition.dwell_results >= 4, $sformatf("cellular dwell: %0d dwell results", model.acquisition.dwell_results));
-    readback_rows(64, 2, "cellular rows");
+    pause_samples();
+    check_counters("cellular");
   endtask
 
   // RESETS ALONE IN TRAFFIC
@@ -1218,20 +1476,34 @@ module bbrx_tb;
 
   task automatic measure_passes(int passes, string what);
     longint measured;
+    longint cuts;
     longint cycles;
     longint operations;
     longint nops;
+    smp_send = 1;
     while (model.acquisition.filled < LINE) @(posedge clk_smp);
-    measure_intervals(16, measured, cycles, operations, nops);
-    check(measured == 16 * passes, $sformatf("%s: PASSES rose by %0d over 16 samples, expected %0d", what, measured, 16 * passes));
+    measure_intervals(16, measured, cuts, cycles, operations, nops);
+    check(measured == 16 * passes && cuts == 0,
+          $sformatf("%s: PASSES rose by %0d and CUTS by %0d over 16 samples, expected %0d passes", what, measured,
+                    cuts, 16 * passes));
   endtask
 
   task automatic test_resets();
     bit [31:0] value;
+    bit [31:0] clkstat;
     bit error;
+    bit cleared;
     bit [15:0] first_new;
+    sample_t predicted[$];
+    bit [31:0] first_peak;
     realtime released;
-    watchdog_ns = 20000.0;
+    longint passes;
+    longint cuts;
+    longint cycles;
+    longint operations;
+    longint nops;
+    bit [11:0] core_registers[7] = '{REG_STATUS, REG_PEAKMAG, REG_PEAKINFO, REG_SYNCIDX, REG_ROWS, REG_PASSES, REG_CUTS};
+    watchdog_ns = 30000.0;
     smp_mode = SMP_WL;
     smp_edges = 25;
     power_on();
@@ -1246,27 +1518,38 @@ module bbrx_tb;
     push_random(400, 32, 8, 0);
     #400;
 
-    // core reset alone
+    // core reset alone: core status reads get ERROR from the first hclk edge on
     core_reset_assert("core reset");
     smp_send = 0;
-    #20;
-    u_ahb.read(REG_STATUS, value, error);
-    check(error, "core reset: STATUS read without an ERROR response");
-    u_ahb.read(REG_PASSES, value, error);
-    check(error, "core reset: PASSES read without an ERROR response");
-    reg_read(REG_CLKSTAT, value);
-    check(value[2] == 1, $sformatf("core reset: CLKSTAT %08h without core in reset", value));
-    reg_write(REG_MFCTRL, mfctrl(7, 0, 1, 0));
-    check(u_ahb.list_waits[0] == 0, "core reset: configuration write held while the core is in reset");
-    read_expect(REG_MFCTRL, mfctrl(7, 0, 1, 0), 32'h0000_333F, "core reset, MFCTRL");
+    u_ahb.read(REG_CLKSTAT, value, error);
+    check(!error && value[2], $sformatf("core reset: CLKSTAT %08h in the first cycles of the reset", value));
+    u_ahb.clear();
+    foreach (core_registers[k]) u_ahb.add(0, core_registers[k], 0);
+    u_ahb.run_list();
+    foreach (core_registers[k])
+      check(u_ahb.list_error[k], $sformatf("core reset: read of %03h without an ERROR response", core_registers[k]));
+    read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "core reset, ID");
 
-    // hclk stopped, so the update after the reset cannot land and op_ready must stay low
+    // configuration and a CTRL arm written in the reset: no update starts, and the command is lost
+    reg_write(REG_MFCTRL, mfctrl(7, 0, 1, 0));
+    read_expect(REG_MFCTRL, mfctrl(7, 0, 1, 0), 32'h0000_333F, "core reset, MFCTRL");
+    reg_write(REG_CTRL, 32'h1);
+    read_expect(REG_CLKSTAT, 32'h4, 32'h0000_000C, "core reset, CLKSTAT after a CTRL write");
+
+    // hclk stopped, so the update after the reset cannot land and op_ready must stay low; samples in the
+    // first clk_smp cycles after the reset are not taken
     @(posedge hclk);
     #1.0;
     hclk_run = 0;
     #10;
     core_reset_release();
     released = $realtime;
+    probe_blind = 1;
+    smp_send = 1;
+    repeat (2) @(posedge clk_smp);
+    #0.1;
+    smp_send = 0;
+    probe_blind = 0;
     push_register_init(1);
     push_random(400, 32, 8, 0);
     while ($realtime < released + 400.0) begin
@@ -1275,14 +1558,24 @@ module bbrx_tb;
       if (op_ready === 1'b1) break;
     end
     hclk_run = 1;
+
+    // no status read returns a value from before the reset
+    cleared = 0;
+    for (int k = 0; k < 100 && !cleared; k++) begin
+      u_ahb.read(REG_CLKSTAT, clkstat, error);
+      u_ahb.read(REG_PASSES, value, error);
+      if (error) check(clkstat[2], "core reset: PASSES read got ERROR after CLKSTAT bit 2 had fallen");
+      else check(value == 0, $sformatf("core reset: PASSES reads %0d after the reset, CLKSTAT %08h", value, clkstat));
+      cleared = !clkstat[2];
+    end
+    check(cleared, "core reset: CLKSTAT bit 2 still high 100 reads after the reset");
     wait_op_ready(3000.0, "core reset");
+    wait_update_done("core reset");
     u_dec.quiet_allowed = 0;
-    read_expect(REG_PASSES, 0, 32'hFFFF_FFFF, "core reset, PASSES");
-    read_expect(REG_CUTS, 0, 32'hFFFF_FFFF, "core reset, CUTS");
-    read_expect(REG_ROWS, 0, 32'h0000_FFFF, "core reset, ROWS");
-    read_expect(REG_STATUS, 0, 32'h0000_071C, "core reset, STATUS");
-    repeat (4) @(posedge clk_smp);
-    smp_send = 1;
+    check_status("core reset, CTRL arm written in the reset");
+    check_counters("core reset");
+    check_rows("core reset");
+    fill_check("core reset");
     measure_passes(7, "core reset, configuration written during the reset");
 
     // hresetn alone, with a write in the first cycle after it
@@ -1295,6 +1588,7 @@ module bbrx_tb;
     repeat (3) @(posedge hclk);
     #1.0;
     hresetn = 1;
+    u_ahb.update_may_pend = 1;
     model.registers.set_defaults();
     model.update(0, 0, 0);
     u_ahb.write_now(REG_THR1, 32'h1234_5678);
@@ -1308,7 +1602,10 @@ module bbrx_tb;
     read_expect(REG_DELAY, 0, 32'hFFFF_FFFF, "hresetn, DELAY");
     read_expect(REG_STORECFG, STORECFG_RESET, 32'hFFFF_FFFF, "hresetn, STORECFG");
     read_expect(REG_CLKSEL, 0, 32'hFFFF_FFFF, "hresetn, CLKSEL");
-    for (int w = 0; w < 5; w++) read_expect(REG_CODE0 + 4 * w, 0, 32'hFFFF_FFFF, "hresetn, CODE0");
+    for (int w = 0; w < CODE_WORDS; w++) begin
+      read_expect(REG_CODE0 + 4 * w, 0, 32'hFFFF_FFFF, "hresetn, CODE0");
+      read_expect(REG_CODE1 + 4 * w, 0, 32'hFFFF_FFFF, "hresetn, CODE1");
+    end
     wait_update_done("hresetn");
     read_expect(REG_STATUS, 0, 32'h0000_000C, "hresetn, STATUS after the automatic update");
     measure_passes(25, "hresetn, default configuration");
@@ -1333,14 +1630,35 @@ module bbrx_tb;
     smp_rst_n = 0;
     @(posedge clk_smp);
     model.acquisition.restart();
-    reg_write(REG_THR1, 0);
-    reg_write(REG_THR2, 0);
+    repeat (4) @(posedge clk_smp);
+    #0.1;
+    smp_send = 0;
+
+    // both thresholds at the peak of the first interval, which reaches each of them exactly
+    predict_samples(LINE, predicted);
+    begin
+      bbrx_settings settings = new();
+      bbrx_acquisition trial;
+      settings.copy(model.core);
+      settings.thr1 = 0;
+      settings.thr2 = 0;
+      settings.window = 1;
+      trial = new(settings);
+      trial.next_index = model.acquisition.next_index;
+      trial.arm();
+      foreach (predicted[n]) trial.sample_enters(predicted[n]);
+      first_peak = trial.peak.mag;
+    end
+    reg_write(REG_THR1, first_peak);
+    reg_write(REG_THR2, first_peak);
     reg_write(REG_WINDOW, 1);
     reg_write(REG_DELAY, 1 + 4 * 10 + 8);
     reg_write(REG_STORECFG, storecfg(1, 0, 100, 4));
     arm();
     repeat (8) @(posedge clk_smp);
     read_expect(REG_STATUS, 32'h4, 32'h0000_001C, "sample reset, STATUS during the reset");
+    #0.1;
+    smp_send = 1;
     @(negedge clk_smp);
     smp_rst_n = 1;
     first_new = model.acquisition.next_index;
@@ -1348,9 +1666,26 @@ module bbrx_tb;
     read_expect(REG_STATUS, 32'h4, 32'h0000_001C, "sample reset, STATUS 50 samples after it");
     poll_state(3, 4000.0, "sample reset");
     check_sync("sample reset");
-    check(model.acquisition.peak.index == 16'(first_new + LINE - 1),
-          $sformatf("sample reset: model's first result at %0d, first new sample %0d", model.acquisition.peak.index, first_new));
+    check(model.acquisition.peak.index == 16'(first_new + LINE - 1) && model.acquisition.peak.mag == first_peak,
+          $sformatf("sample reset: model's first result %0d at %0d, first new sample %0d, predicted peak %0d",
+                    model.acquisition.peak.mag, model.acquisition.peak.index, first_new, first_peak));
     readback_rows(100, 2, "sample reset rows");
+    pause_samples();
+    check_counters("sample reset");
+
+    // 50 passes at the WLAN sample rate: an interval is cut once two samples wait
+    command_paused(32'h2, "cuts");
+    reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 0));
+    reg_write(REG_UPDATE, 0);
+    wait_update_done("cuts");
+    cuts_expected = 1;
+    measure_intervals(40, passes, cuts, cycles, operations, nops);
+    note($sformatf("cuts: %0d passes run and %0d cut over 40 samples in %0d cycles", passes, cuts, cycles));
+    check(passes + cuts == 50 * 40, $sformatf("cuts: %0d passes run and %0d cut over 40 samples of 50", passes, cuts));
+    check(cuts >= 20 * 40 && passes <= cycles + 100,
+          $sformatf("cuts: %0d passes run and %0d cut in %0d cycles", passes, cuts, cycles));
+    pause_samples();
+    check_counters("cuts");
     stop_sequencer();
     drain(3000.0, "resets");
   endtask
@@ -1358,15 +1693,13 @@ module bbrx_tb;
   // OVERFLOW, OVERRUN AND LATE
   task automatic test_overflow();
     bit [31:0] value;
-    bit [15:0] last_index;
-    realtime limit;
-    bit seen_clear;
-    bit seen_flag;
+    bit [15:0] gap_end;
     longint taken_stop;
-    longint dropped;
+    longint passes_taken;
     int match_count;
     bit [15:0] found;
-    watchdog_ns = 20000.0;
+    int first_kept;
+    watchdog_ns = 30000.0;
     smp_mode = SMP_FREE;
     smp_period = 22.75;
     power_on();
@@ -1403,10 +1736,16 @@ module bbrx_tb;
     check(model.acquisition.overrun, "overrun: the model did not set the flag");
     check_sync("overrun");
 
+    // arm with stop acts as stop: the trigger and the store stop, and the flags and rows stay
+    command_paused(32'h3, "arm with stop");
+    check(model.acquisition.state == TRIG_IDLE && model.acquisition.overrun, "arm with stop: the model did not stop");
+    check_status("arm with stop");
+    check_rows("arm with stop");
+
     // late: DELAY 0 starts the store with some later sample; WINDOW 0 acts as 1
     reg_write(REG_DELAY, 0);
     reg_write(REG_WINDOW, 0);
-    reg_write(REG_STORECFG, storecfg(2, 0, 210, 4));
+    reg_write(REG_STORECFG, storecfg(3, 0, 210, 4));
     arm_paused();
     poll_state(3, 2000.0, "late");
     check(model.acquisition.late, "late: the model did not find the store late");
@@ -1448,54 +1787,142 @@ module bbrx_tb;
       drain(2000.0, "late second row");
     end
 
-    // FIFO overflow: clk_wl stops while samples come, the arm waits in the update
-    reg_write(REG_CTRL, 32'h2);
-    wait_update_done("overflow stop");
+    // FIFO overflow: clk_wl stops while samples come, and they stop before it returns
+    command_paused(32'h2, "overflow stop");
     reg_write(REG_DELAY, 1 + 4 * 5 + 8);
     repeat (20) @(posedge clk_smp);
+    pause_samples();
+    check_counters("before the overflow");
+    smp_send = 1;
+    repeat (4) @(posedge clk_smp);
 
     // the clock stops once the last interval and its results are through
     #18;
-    last_index = model.acquisition.next_index;
+    gap_end = model.acquisition.next_index;
     model_feed = 0;
     wl_run = 0;
     taken_stop = samples_taken;
-    reg_write(REG_CTRL, 32'h1);
     repeat (80) @(posedge clk_smp);
-    wl_run = 1;
+    #0.1;
+    smp_send = 0;
     taken_stop = samples_taken - taken_stop;
-    wait_update_done("overflow arm");
-    seen_clear = 0;
-    seen_flag = 0;
-    limit = $realtime + 500.0;
-    while ($realtime < limit && !(seen_clear && seen_flag)) begin
-      reg_read(REG_STATUS, value);
-      if (!value[4]) seen_clear = 1;
-      if (value[8]) seen_flag = 1;
-    end
-    check(seen_flag, $sformatf("overflow: STATUS %08h without the overflow flag", value));
-    check(seen_clear, "overflow: the delay line was not seen restarting");
-    poll_state(3, 6000.0, "overflow");
-    reg_read(REG_PEAKINFO, value);
-    check(16'(value[15:0] - last_index) >= LINE - 1 && 16'(value[15:0] - last_index) < 16'h8000,
-          $sformatf("overflow: first result at index %0d, %0d after the last sample before the overflow",
-                    value[15:0], 16'(value[15:0] - last_index)));
-    note($sformatf("overflow: first result at index %0d, the last sample before the clock stopped was %0d",
-                   value[15:0], last_index - 1));
+    repeat (2) @(posedge clk_smp);
+    #1.0;
+    wl_run = 1;
+    repeat (12) @(posedge clk_smp);
+    model.acquisition.restart();
+    model.acquisition.overflow = 1;
+    check_status("overflow");
+    overflow_counters(passes_taken, "overflow");
 
-    read_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0100, "overflow, flag still set");
+    // every sample queued before the gap is discarded, and the line fills from the samples after it
+    arm();
+    check_status("overflow, flag after the arm");
+    unfed.delete();
+    capture_unfed = 1;
+    send_samples(LINE - 1);
+    pause_samples();
+    check_counters("overflow, one sample short of a full line");
+    read_expect(REG_STATUS, 32'h0000_0004, 32'h0000_071C, "overflow, STATUS one sample short of a full line");
+    send_samples(1);
+    pause_samples();
+    poll_state(3, 2000.0, "overflow");
+    resolve_gap(gap_end, passes_taken, first_kept, "overflow");
+    check(first_kept <= 0, "overflow: samples sent after the FIFO had room were lost");
+    if (first_kept >= 0) check_sync("overflow");
+    check_counters("overflow, line just full");
+    note($sformatf("overflow: %0d samples came while the clock stood", taken_stop));
 
-    // one more sample after a paused arm syncs at once, and its index counts the samples that entered
-    arm_paused_single();
-    read_expect(REG_STATUS, 0, 32'h0000_0700, "overflow, flags after arm");
-    reg_read(REG_PEAKINFO, value);
-    dropped = (samples_taken - 1) - value[15:0];
-    note($sformatf("overflow: %0d samples sent, %0d of them while the clock stood, %0d entered, %0d dropped",
-                   samples_taken, taken_stop, value[15:0], dropped));
-    check(dropped >= taken_stop - 64 && dropped <= taken_stop - 64 + 3,
-          $sformatf("overflow: %0d samples dropped, %0d came while the clock stood and the FIFO holds 64", dropped, taken_stop));
+    // overflow with samples running on through the return of the clock
+    command_paused(32'h2, "second overflow stop");
+    smp_send = 1;
+    repeat (10) @(posedge clk_smp);
+    #18;
+    gap_end = model.acquisition.next_index;
+    model_feed = 0;
+    wl_run = 0;
+    repeat (70) @(posedge clk_smp);
+    #1.0;
+    unfed.delete();
+    capture_unfed = 1;
+    wl_run = 1;
+    repeat (4) @(posedge clk_smp);
+    read_expect(REG_STATUS, 32'h0000_0100, 32'h0000_0110, "second overflow, STATUS with the clock back");
+    model.acquisition.restart();
+    model.acquisition.overflow = 1;
+    overflow_counters(passes_taken, "second overflow");
+
+    // the arm lands while the line fills, so no result meets it
+    arm();
+    poll_state(3, 4000.0, "second overflow");
+    resolve_gap(gap_end, passes_taken, first_kept, "second overflow");
+    if (first_kept >= 0) check_sync("second overflow");
+    pause_samples();
+    check_counters("second overflow");
     stop_sequencer();
     drain(2000.0, "overflow");
+  endtask
+
+  // The core can take a few queued samples in the clk_core cycles before it sees an overflow. Their
+  // passes count, except those that the restart drops, so the model takes the counters from here.
+  task automatic overflow_counters(output longint passes_taken, input string what);
+    bit [31:0] passes;
+    bit [31:0] cuts;
+    read_steady(REG_PASSES, passes);
+    read_steady(REG_CUTS, cuts);
+    passes_taken = 32'(passes + cuts - 32'(model.acquisition.attempted));
+    check(passes_taken <= 8 * model.core.passes(),
+          $sformatf("%s: %0d passes run or cut after the clock came back, PASSES %0d, CUTS %0d", what, passes_taken,
+                    passes, cuts));
+    model.acquisition.attempted += passes_taken;
+    if (cuts != 0) cuts_expected = 1;
+  endtask
+
+  // The first result after an overflow shows how many queued samples the core took before it saw the
+  // overflow, and with samples running on, which sample after the gap it kept first. Each start gives
+  // its own peak, and the model is then fed from the one that matches.
+  task automatic resolve_gap(bit [15:0] gap_end, longint passes_taken, output int first_kept, input string what);
+    bit [31:0] magnitude;
+    bit [31:0] info;
+    bit [15:0] taken;
+    int count = model.core.passes();
+    int fitting = 0;
+    first_kept = -1;
+    reg_read(REG_PEAKMAG, magnitude);
+    reg_read(REG_PEAKINFO, info);
+    taken = info[15:0] - gap_end - 16'(LINE - 1);
+    check(taken <= 8 && passes_taken <= taken * count && passes_taken + count >= taken * count,
+          $sformatf("%s: first result at index %0d, so the core took %0d samples queued before the gap, with %0d passes",
+                    what, info[15:0], taken, passes_taken));
+    if (taken > 8) return;
+
+    for (int k = 0; k <= 8 && k + LINE <= unfed.size(); k++) begin
+      bbrx_acquisition trial = new(model.core);
+      result_t peak;
+      trial.next_index = gap_end + taken;
+      trial.arm();
+      for (int j = 0; j < LINE; j++) trial.sample_enters(unfed[k + j]);
+      peak = trial.peak;
+      if (trial.syncs > 0 && peak.mag == magnitude && info == {6'd0, peak.dwell, peak.corr, 2'd0, peak.phase, peak.index}) begin
+        fitting++;
+        first_kept = k;
+      end
+    end
+    check(fitting == 1, $sformatf("%s: the first result (%0d, PEAKINFO %08h) fits %0d of the first 9 samples after the gap",
+                                  what, magnitude, info, fitting));
+    if (fitting != 1) begin
+      first_kept = -1;
+      return;
+    end
+    note($sformatf("%s: the core took %0d queued samples, and kept samples from the %0d-th after the gap", what,
+                   taken, first_kept + 1));
+
+    // the model takes the kept samples at once, between two sample edges
+    model.acquisition.next_index = gap_end + taken;
+    for (int j = first_kept; j < unfed.size(); j++) model.acquisition.sample_enters(unfed[j]);
+    capture_unfed = 0;
+    model_feed = 1;
+    model.datapath.advance();
   endtask
 
   // BACKPRESSURE
@@ -1548,11 +1975,14 @@ module bbrx_tb;
 
   task automatic check_registers();
     bit [31:0] patterns[3] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5C3_5A3C};
+    bit [11:0] last_code = 12'(4 * (CODE_WORDS - 1));
+    bit [31:0] last_mask = (CODE_CHIPS % 16 == 0) ? 32'hFFFF_FFFF : (32'h1 << (2 * (CODE_CHIPS % 16))) - 1;
     bit [11:0] addresses[10] = '{REG_MFCTRL, REG_THR1, REG_THR2, REG_WINDOW, REG_DELAY, REG_STORECFG,
-                                  REG_CODE0, REG_CODE0 + 16, REG_CODE1 + 4, REG_CODE1 + 16};
+                                  REG_CODE0, REG_CODE0 + last_code, REG_CODE1 + 4, REG_CODE1 + last_code};
     bit [31:0] masks[10] = '{32'h0000_333F, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_FFFF,
-                             32'h00FF_FF13, 32'hFFFF_FFFF, 32'h0003_FFFF, 32'hFFFF_FFFF, 32'h0003_FFFF};
+                             32'h00FF_FF13, 32'hFFFF_FFFF, last_mask, 32'hFFFF_FFFF, last_mask};
     bit [31:0] resets[10] = '{MFCTRL_RESET, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 16, 0, STORECFG_RESET, 0, 0, 0, 0};
+    bit [11:0] unused[4] = '{12'h00C, 12'h04C, REG_CODE0 + 12'(4 * CODE_WORDS), 12'hFFC};
     read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     for (int k = 0; k < 10; k++) read_expect(addresses[k], resets[k], 32'hFFFF_FFFF, "reset value");
     foreach (patterns[p])
@@ -1561,24 +1991,36 @@ module bbrx_tb;
         read_expect(addresses[k], patterns[p] ^ (32'h0101_0101 * k), masks[k], "written value");
       end
     foreach (addresses[k]) reg_write(addresses[k], resets[k]);
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < CODE_WORDS; k++) begin
       reg_write(REG_CODE0 + 4 * k, 0);
       reg_write(REG_CODE1 + 4 * k, 0);
     end
     foreach (patterns[p]) begin
-      bit [11:0] unused[4] = '{12'h00C, 12'h04C, 12'h114, 12'hFFC};
       foreach (unused[k]) begin
         reg_write(unused[k], patterns[p]);
         read_expect(unused[k], 0, 32'hFFFF_FFFF, "unlisted address");
       end
     end
     read_expect(REG_CLKSEL, 0, 32'hFFFF_FFFF, "CLKSEL");
-    read_expect(REG_CLKSTAT, 0, 32'h0000_0007, "CLKSTAT");
+    read_expect(REG_CLKSTAT, 0, 32'h0000_000F, "CLKSTAT");
 
     // a write behind an update waits for it
+    u_ahb.update_may_pend = 1;
     u_ahb.write_pair(REG_UPDATE, 0, REG_THR1, 32'hFFFF_FFFF);
     model.update(0, 0, 0);
     check(u_ahb.list_waits[1] > 0, "THR1 written during a pending update without wait states");
+    wait_update_done("registers");
+
+    // The core cannot acknowledge within two hclk cycles of the write, so the second read sees the update
+    // pending; the first one may still show the value from before the write.
+    u_ahb.update_may_pend = 1;
+    u_ahb.clear();
+    u_ahb.add(1, REG_UPDATE, 0);
+    u_ahb.add(0, REG_CLKSTAT, 0);
+    u_ahb.add(0, REG_CLKSTAT, 0);
+    u_ahb.run_list();
+    model.update(0, 0, 0);
+    check(u_ahb.list_rdata[2][3], $sformatf("CLKSTAT %08h two cycles after an UPDATE write", u_ahb.list_rdata[2]));
     wait_update_done("registers");
   endtask
 
@@ -1729,6 +2171,7 @@ module bbrx_tb;
   // JITTER
   task automatic test_jitter();
     longint passes;
+    longint cuts;
     longint cycles;
     longint operations;
     longint nops;
@@ -1748,25 +2191,26 @@ module bbrx_tb;
     u_seq.mode = u_seq.MODE_WORKLOAD;
     smp_send = 1;
     while (model.acquisition.filled < LINE) @(posedge clk_smp);
-    measure_intervals(120, passes, cycles, operations, nops);
+    measure_intervals(120, passes, cuts, cycles, operations, nops);
     rate = 2.0 * real'(passes) / real'(cycles);
     $display("FIGURE correlations_per_cycle_jitter %0.4f", rate);
     note($sformatf("jitter: %0d passes over 120 samples in %0d cycles", passes, cycles));
-    check(passes == 25 * 120, $sformatf("jitter: PASSES rose by %0d over 120 samples", passes));
+    check(passes == 25 * 120 && cuts == 0, $sformatf("jitter: PASSES rose by %0d and CUTS by %0d over 120 samples", passes, cuts));
     note($sformatf("jitter: sample intervals of 24, 25 and 26 clk_wl cycles seen %0d, %0d and %0d times",
                    interval_seen[24], interval_seen[25], interval_seen[26]));
     check(interval_seen[24] > 0 && interval_seen[26] > 0, "jitter: the sample clock never gave 24 and 26 cycle intervals");
-    read_expect(REG_CUTS, 0, 32'hFFFF_FFFF, "jitter, CUTS");
     stop_sequencer();
     drain(3000.0, "jitter");
+    pause_samples();
+    check_counters("jitter");
   endtask
 
   // WATCHDOG AND VERDICT
 
   task automatic finish_run();
     check(u_ahb.bad_responses == 0, $sformatf("%0d ERROR responses without their first cycle", u_ahb.bad_responses));
-    $display("checks %0d, symbol halves compared %0d (unknown %0d), operations %0d, samples %0d, errors %0d",
-             checks, u_dec.halves_checked, u_dec.halves_unknown, u_seq.accepted, samples_taken, errors);
+    $display("checks %0d, symbol halves compared %0d (unknown %0d), operations %0d, samples %0d, errors %0d, end at %0.0f ns",
+             checks, u_dec.halves_checked, u_dec.halves_unknown, u_seq.accepted, samples_taken, errors, $realtime);
     if (errors > 0) begin
       $display("first error at %s", first_error);
       $display("BENCH FAIL");
@@ -1780,12 +2224,17 @@ module bbrx_tb;
     model = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     fork
+      // the run sets its own limit once it starts
       begin
-        #(watchdog_ns);
+        do #500; while ($realtime < watchdog_ns);
         fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
         finish_run();
       end
     join_none
+    #0.3;
+    core_rst_n = 0;
+    hresetn = 0;
+    smp_rst_n = 0;
     case (test_name)
       "workload": test_workload();
       "workload_cell": test_workload_cell();

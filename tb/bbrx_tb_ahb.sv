@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module bbrx_tb_ahb (
+module bbrx_tb_ahb
+  import bbrx_model_pkg::*;
+(
   input  logic        hclk,
   output logic        hsel,
   output logic [11:0] haddr,
@@ -27,6 +29,26 @@ module bbrx_tb_ahb (
   bit busy = 0;
   int bad_responses = 0;
   longint transfers = 0;
+  bit update_may_pend = 1;                  // configuration writes may be held
+
+  function automatic bit held_by_update(bit [11:0] address);
+    if (address inside {REG_MFCTRL, REG_THR1, REG_THR2, REG_WINDOW, REG_DELAY, REG_STORECFG, REG_CTRL, REG_UPDATE})
+      return 1;
+    if (address >= REG_CODE0 && address < REG_CODE0 + 4 * CODE_WORDS) return 1;
+    if (address >= REG_CODE1 && address < REG_CODE1 + 4 * CODE_WORDS) return 1;
+    return 0;
+  endfunction
+
+  // Only a configuration write behind a pending update waits, and only a read gets ERROR, in two cycles.
+  function automatic void check_response(bit write, bit [11:0] address, bit error, int waits);
+    if (write) begin
+      check(!error, $sformatf("write of %03h got an ERROR response", address));
+      if (!(update_may_pend && held_by_update(address)))
+        check(waits == 0, $sformatf("write of %03h took %0d wait states with no update pending", address, waits));
+    end else begin
+      check(waits == (error ? 1 : 0), $sformatf("read of %03h took %0d wait states, ERROR %0d", address, waits, error));
+    end
+  endfunction
 
   initial begin
     hsel = 0;
@@ -93,6 +115,7 @@ module bbrx_tb_ahb (
         if (response) error_seen = 1;
         if (ready) begin
           if (response && !error_first) bad_responses++;
+          check_response(list_write[done], list_address[done], error_seen, waits);
           list_rdata.push_back(read_data);
           list_error.push_back(error_seen);
           list_waits.push_back(waits);

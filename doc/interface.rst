@@ -91,7 +91,9 @@ sample FIFO unless the FIFO is full. A sample that finds the FIFO full is
 dropped, and the sticky overflow flag (``STATUS`` bit 8) is set in the core
 within a few ``clk_core`` cycles. The core then also discards every sample
 that was queued before the gap, so that the delay line restarts with samples
-from after it only.
+from after it only. It may take a few queued samples before it sees the
+overflow, and it may discard up to about three samples that arrive while it
+empties the FIFO.
 
 The core takes samples from the FIFO in order. Each one enters the delay line
 and gets the next sample index, a 16-bit count that starts at 0 with the first

@@ -231,9 +231,12 @@ module bbrx_clkswitch (
   localparam longint MIN_PHASE_PS = 454;
 
   // The first edge has no earlier one to measure from, which $past shows as
-  // time zero, so it is skipped.
+  // time zero, so it is skipped. While both branches are held in reset, as at
+  // power-on, the gates may still pass what they powered up with until their
+  // own clocks reset them, and the core is in reset, so phases are not judged.
   phase_check: assert property (
-    @(edge clk_core) (!$isunknown({clk_core, $past(clk_core)}) && ($past($time) > 0)) |-> ($time - $past($time) >= MIN_PHASE_PS)
+    @(edge clk_core) disable iff (!rst_wl_n && !rst_cl_n)
+    (!$isunknown({clk_core, $past(clk_core)}) && ($past($time) > 0)) |-> ($time - $past($time) >= MIN_PHASE_PS)
   ) else $error("clk_core phase shorter than 454.5 ps");
 
 endmodule

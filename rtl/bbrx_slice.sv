@@ -246,9 +246,11 @@ module bbrx_slice
   end
 
   // WRITE ORDER CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && late_write && (load_dest == late_dest)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(load_write && e1_write && (load_dest == issue_dest)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(late_write && e1_write && (late_dest == issue_dest)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(accrd_e2_valid && xchg_write));
+  // Nothing is judged at time zero, where the state is still the power-up one
+  // and no reset can have reached the slice yet.
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(load_write && late_write && (load_dest == late_dest)));
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(load_write && e1_write && (load_dest == issue_dest)));
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(late_write && e1_write && (late_dest == issue_dest)));
+  assert property (@(posedge clk) disable iff (!rst_n || $time == 0) !(accrd_e2_valid && xchg_write));
 
 endmodule

@@ -12,9 +12,11 @@ Findings P1 to P5 came later, from reading the plan against the requirements.
 They are settled in *BBRX interface*.
 
 The last column names the testbench run (by its ``+test=`` plusarg) or the
-flow run that covers each finding. No run has been made yet for this
-revision, so all rows are marked planned. Results are added here as the runs
-are made, and a later change to the architecture gets the same review.
+flow run that covers each finding, with its result. Every testbench run
+passes on the RTL in the sign-off command's bench check, from a zero start,
+and in the simulator from random and all-ones starts. Rows marked planned
+wait for the routed database and the whole sign-off run. A later change to
+the architecture gets the same review.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +36,7 @@ are made, and a later change to the architecture gets the same review.
        word. A carry register keeps the split bank's upper word, so an ascending
        row stream loads once per cycle at any offset. Any other odd-offset
        load takes one extra cycle.
-     - ``+test=random_ops`` (planned)
+     - ``+test=random_ops`` (passes)
    * - O2
      - Passes that only moved the sample phase within one window repeated
        the previous interval's work (8 new of 25). A cellular interval of 50
@@ -46,7 +48,7 @@ are made, and a later change to the architecture gets the same review.
        1, so no two passes repeat. Pass counts of 25 and 50, and dwell
        accumulators for long codes.
      - ``+test=workload``, ``+test=workload_cell``, ``+test=acquire_wlan``,
-       ``+test=acquire_cell`` (planned)
+       ``+test=acquire_cell`` (passes)
    * - O3
      - With every WLAN cycle used, a switch to ``clk_cl`` while 44 MS/s
        still arrive fills the 64-entry FIFO in 4.8 us, and it never drains.
@@ -55,14 +57,14 @@ are made, and a later change to the architecture gets the same review.
        cut when samples wait. Cuts are counted, and the model cuts alike.
        Switch runs use a pass count that both clocks sustain. P4 later
        changed when a cut happens.
-     - ``+test=switch`` (planned)
+     - ``+test=switch`` (passes)
    * - L3
      - A full FIFO had no defined behaviour, so samples could be lost without
        a trace.
      - medium
      - A sample that finds the FIFO full is dropped and sets a sticky
        overflow flag.
-     - ``+test=overflow`` (planned)
+     - ``+test=overflow`` (passes)
    * - O4
      - A complete store row could wait up to 100 cycles, so a sequencer
        pacing itself by sample count loads last lap's data. The store unit
@@ -73,7 +75,7 @@ are made, and a later change to the architecture gets the same review.
        condition, and an overrun flag is set against the rows that the
        sequencer has released. Both orders are given in *BBRX interface*.
      - ``+test=workload`` (store writing, no stall), ``+test=overflow``
-       (overrun) (planned)
+       (overrun) (passes)
    * - L1
      - A second select write 4 ns after the first reaches the switch while
        the new branch is turning on. Both branches pulse and ``clk_core``
@@ -84,7 +86,7 @@ are made, and a later change to the architecture gets the same review.
        switch is held. The applied select lives in the switch with a busy
        bit. ``hresetn`` never starts a switch, and ``core_rst_n`` turns both
        branches off in their own domains.
-     - ``+test=switch_stress`` (planned)
+     - ``+test=switch_stress`` (passes)
    * - L2
      - During a switch ``clk_core`` stops for 1.8 to 3.9 ns while
        ``op_ready`` and ``sym_valid`` keep their values, so neighbours on
@@ -94,7 +96,7 @@ are made, and a later change to the architecture gets the same review.
      - Both ports go quiet around every switch, from the old source's last
        edge to the 8th edge of the new one. The core reset forces them low
        without a clock.
-     - ``+test=switch``, ``+test=switch_stress``, ``+test=resets`` (planned)
+     - ``+test=switch``, ``+test=switch_stress``, ``+test=resets`` (passes)
    * - L4
      - After ``smp_rst_n`` alone the delay line still holds 95 old instants,
        and an armed trigger can sync across the gap. At power-on the unknown
@@ -105,7 +107,7 @@ are made, and a later change to the architecture gets the same review.
        After a core or sample reset or an overflow the trigger stays
        disarmed and the accumulators clear until 4·``TAPS`` new samples have
        entered.
-     - ``+test=resets``, four-state reset simulation (planned)
+     - ``+test=resets``, four-state reset simulation (both pass)
    * - L5
      - Release synchronizers on ``hresetn`` and ``smp_rst_n`` keep the logic
        in reset for two more edges, so an AHB transfer or a sample in the
@@ -114,7 +116,7 @@ are made, and a later change to the architecture gets the same review.
      - The senders release both in step with their clocks, so they are used
        as synchronous resets and timed as port inputs. Only ``core_rst_n``
        has release synchronizers.
-     - ``+test=resets`` (planned)
+     - ``+test=resets`` (passes)
    * - B1
      - Pin to root through an ICG, an OR and a separate test mux costs 75 to
        120 ps at SS, and an ASAP7 tree of this size 260 to 300 ps, so 350 ps
@@ -126,7 +128,7 @@ are made, and a later change to the architecture gets the same review.
        (SLVT clock buffers only, M5 and M6 with a non-default rule) and
        30 ps for derates.
      - first clock-tree run with the insertion, skew and mode-match script,
-       SLVT share script (planned)
+       SLVT share script (first clock tree: insertion at most 276.7 ps at SS, pin to root 42.2 ps, tree 222.5 ps, skew 26.6 ps, modes within 1.2 ps at every port register; SLVT 8.3%)
    * - B2
      - The stage budget of 820 ps counted the registers as logic. With the
        scan flop's clock-to-output and setup and the derates it is about
@@ -135,7 +137,7 @@ are made, and a later change to the architecture gets the same review.
      - high
      - Budget restated. The multiplier takes two stages ahead of the
        single-cycle accumulate.
-     - placed timing at SS (planned)
+     - placed timing at SS (first placement: WNS +28.5 ps in wlan, +312 ps in cellular)
    * - B3
      - The south-east quarter was given 24,300 cells and the FIFO, 61% local
        utilization for the most wire-dense logic. Macro area came from
@@ -147,7 +149,7 @@ are made, and a later change to the architecture gets the same review.
        beside the memory. Region areas are stated, and the outline uses the
        LEF areas and the taps.
      - floorplan check script in CI, first placement's density map
-       (planned)
+       (passes in CI; first placement at 50.9% over the L core)
    * - B4
      - Fed over the whole M9 pins, the drop reads under 1% and proves
        nothing. Fed at one bump-sized point at about 1.5 W/mm², it reads
@@ -165,14 +167,14 @@ are made, and a later change to the architecture gets the same review.
      - medium
      - The sync index is the peak index less 4 x code phase, and the delay
        counts from it. A delay of W + 4P + 8 or more is never late.
-     - ``+test=acquire_cell`` (planned)
+     - ``+test=acquire_cell`` (passes)
    * - P2
      - A write that lands between two odd-offset loads of a stream leaves
        the old word in the carry register, and the second load returns it.
      - high
      - Every memory write, by a ``STORE`` or a store-unit row, clears the
        carry register.
-     - ``+test=random_ops`` (planned)
+     - ``+test=random_ops`` (passes)
    * - P3
      - The applied clock select had no defined power-on value, since it must
        survive a core reset and ``hresetn`` never starts a switch.
@@ -180,18 +182,18 @@ are made, and a later change to the architecture gets the same review.
      - It returns to ``clk_wl`` only when ``hresetn`` and ``core_rst_n`` are
        asserted together for at least 3 ``hclk`` cycles, as at power-on. A
        reset of one domain alone keeps it.
-     - ``+test=switch_stress``, four-state reset simulation (planned)
+     - ``+test=switch_stress``, four-state reset simulation (both pass)
    * - P4
      - The FIFO's synchronizer makes sample intervals of 24 and 26 cycles.
        Cutting whenever one sample waits loses pass 24, and with it the
        second dwell segment.
      - medium
      - Passes are cut only when two or more samples wait.
-     - ``+test=jitter`` (planned)
+     - ``+test=jitter`` (passes)
    * - P5
      - After a reset of one domain alone, the core-side configuration copy
        and the register file disagree.
      - medium
      - An update starts by itself after either reset ends. After a core
        reset ``op_ready`` stays low and the trigger idle until it lands.
-     - ``+test=resets`` (planned)
+     - ``+test=resets`` (passes)

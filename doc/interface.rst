@@ -419,6 +419,9 @@ Commands:
 - stop returns the trigger to idle and stops the store unit;
 - arm and stop written together act as stop.
 
+An arm clears PEAKMAG and PEAKINFO, and a stop keeps them. SYNCIDX keeps the
+last sync index through both.
+
 A CTRL write while the core is in reset completes, but its command is lost:
 the update at the end of the reset acts as a stop. An ``hresetn`` that falls
 while an update is pending can leave the core with a mix of old and reset

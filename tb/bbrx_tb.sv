@@ -182,6 +182,7 @@ module bbrx_tb;
   localparam int SMP_WL = 1;                // locked to clk_wl edges
   localparam int SMP_CL = 2;                // locked to clk_cl edges
   localparam int SMP_FREE = 3;
+  localparam int SMP_HELD = 4;              // the test drives clk_smp itself
 
   int smp_mode = SMP_OFF;
   int smp_edges = 25;                       // synthesizer edges per sample clock phase
@@ -218,6 +219,7 @@ module bbrx_tb;
           clk_smp = 0;
           count++;
         end
+        SMP_HELD: #1.0;
         default: begin
           if (clk_smp !== 1'b0) begin
             #(smp_period / 2.0);
@@ -1297,7 +1299,7 @@ module bbrx_tb;
     bit [1:0] chips[$];
     bit [1:0] other[$];
     bit [15:0] start;
-    watchdog_ns = 60000.0;
+    watchdog_ns = 90000.0;
     smp_mode = SMP_WL;
     smp_edges = 25;
     power_on();
@@ -1333,7 +1335,16 @@ module bbrx_tb;
     write_codes(chips, chips);
     reg_write(REG_MFCTRL, mfctrl(25, 1, 1, 0));
     reg_write(REG_STORECFG, storecfg(2, 1, 40, 8));
-    arm();
+
+    // A code word written right behind the arm waits for its update, so the search runs on the old
+    // code. A correlator 0 that took the new word would lose the peak to correlator 1.
+    u_ahb.update_may_pend = 1;
+    u_ahb.write_pair(REG_CTRL, 32'h1, REG_CODE0, code_word(other, 0));
+    model.update(1, 1, 0);
+    model.registers.set_register(REG_CODE0, code_word(other, 0));
+    check(u_ahb.list_waits[1] > 0, "CODE0 written behind an arm without wait states");
+    wait_update_done("arm with a code word behind it");
+    read_expect(REG_CODE0, code_word(other, 0), 32'hFFFF_FFFF, "CODE0 written behind an arm");
     start = model.acquisition.next_index + 8;
     start_burst(chips, 2'b10, start, 100);
     poll_state(3, 8000.0, "WLAN high rate");
@@ -1342,6 +1353,7 @@ module bbrx_tb;
     check(model.acquisition.peak.corr == 0, "WLAN high rate: the model peak is not on correlator 0");
     readback_rows(40, 3, "WLAN high rate rows");
     end_burst();
+    reg_write(REG_CODE0, code_word(chips, 0));
 
     // two dwell segments, while 25 passes reach pass TAPS
     reg_write(REG_THR1, of_full(0.4));
@@ -1359,10 +1371,178 @@ module bbrx_tb;
       check(model.acquisition.peak.dwell && model.acquisition.peak.phase == TAPS,
             $sformatf("WLAN two segments: the model peak is not a dwell result of phase %0d", TAPS));
       end_burst();
+
+      // Both correlators dwell, correlator 0 with its second segment inverted, so that in the cycle in
+      // which both dwells end the one of correlator 1 is the largest result. Without noise every Q sum
+      // is exactly 0, which makes each bit of the accumulated Q part of the peak.
+      begin
+        bit [1:0] split[$] = chips;
+        int saved_noise = noise_amplitude;
+        for (int n = TAPS; n < 2 * TAPS; n++) split[n] = ~chips[n];
+        noise_amplitude = 0;
+        write_codes(split, chips);
+        reg_write(REG_MFCTRL, mfctrl(25, 0, 1, 2));
+
+        // amplitude 500 gives 25 times the magnitudes of amplitude 100
+        reg_write(REG_THR1, of_full(10.0));
+        reg_write(REG_THR2, of_full(62.5));
+        arm_paused();
+        start = model.acquisition.next_index + 8;
+        start_burst(chips, 2'b11, start, 500);
+        poll_state(3, 12000.0, "WLAN dwell on correlator 1");
+        check_sync("WLAN dwell on correlator 1");
+        check_aligned("WLAN dwell on correlator 1", start);
+        check(model.acquisition.peak.dwell && model.acquisition.peak.corr == 1 && model.acquisition.peak.phase == TAPS,
+              "WLAN dwell on correlator 1: the model peak is not a dwell result of correlator 1");
+        end_burst();
+        noise_amplitude = saved_noise;
+        write_codes(chips, chips);
+        reg_write(REG_THR1, of_full(0.4));
+      end
     end
 
     // one segment more than 25 passes complete
     expect_dwells_freed(25, segments_within(25) + 1, chips, "WLAN dwell beyond the pass count");
+    arm_sweep();
+  endtask
+
+  // ARM AGAINST THE PASSES OF ONE SAMPLE
+  // Every trial sends one sample, whose passes fall in strength from pass 0 on, and writes an arm at
+  // the same hclk phase. The sample comes one clk_wl period later in each trial, so the arm lands one
+  // pass earlier each time, and the first pass that the trigger takes after it shows where it landed.
+  task automatic arm_sweep();
+    int passes = TAPS / 2;
+    int trials = passes + 10;
+    string listing = "";
+    longint wl_ps = longint'(2000.0 * half_wl);
+    longint common_ps = wl_ps;
+    realtime common_ns;
+    realtime trial_ns;
+    realtime base;
+    bit [1:0] ramp[$];
+    bit [1:0] flat[$];
+    int outcome[$];
+    bit [31:0] value;
+    bit [15:0] last_sync;
+    int saved_noise = noise_amplitude;
+
+    // hclk (4 ns) and clk_wl repeat their phase every common period
+    while (common_ps % 4000 != 0) common_ps += wl_ps;
+    common_ns = common_ps / 1000.0;
+    trial_ns = 2.0 * common_ns;
+
+    // pass p of a constant line gives I = 200 (TAPS - 2p) on correlator 0 and nothing on correlator 1
+    for (int n = 0; n < CODE_CHIPS; n++) ramp.push_back((n < TAPS) ? 2'b00 : 2'b11);
+    for (int n = 0; n < 64; n++) flat.push_back(2'b00);
+    write_codes(ramp, ramp);
+    reg_write(REG_MFCTRL, mfctrl(passes, 0, 1, 0));
+    reg_write(REG_THR1, 1);
+    reg_write(REG_THR2, 0);
+    reg_write(REG_WINDOW, 1);
+    reg_write(REG_DELAY, 16'h4000);
+    command_paused(32'h2, "arm sweep");
+    noise_amplitude = 0;
+    start_burst(flat, 2'b01, model.acquisition.next_index, 100);
+    smp_send = 1;
+    repeat (LINE + 2) @(posedge clk_smp);
+    smp_send = 0;
+    smp_mode = SMP_HELD;
+    #50;
+    clk_smp = 0;
+    reg_read(REG_SYNCIDX, value);
+    last_sync = value[15:0];
+
+    @(posedge clk_wl);
+    base = $realtime + 0.1;
+    for (int k = 0; k < trials; k++) begin
+      realtime start = base + k * trial_ns;
+      bit [15:0] index;
+      bit [31:0] status;
+      bit [31:0] peak;
+      bit [31:0] info;
+      bit [31:0] sync;
+      bit [31:0] magnitude[$];
+      longint sum_i;
+      longint sum_q;
+
+      // searching, with no sample on its way
+      #(start - $realtime);
+      reg_write(REG_CTRL, 32'h1);
+      wait_update_done("arm sweep, arm ahead of the trial");
+      check($realtime < start + common_ns - 50.0, "arm sweep: the arm ahead of the trial took too long");
+
+      // the sample is presented at a falling edge well ahead of the edge that takes it
+      #(start + common_ns - 50.0 - $realtime);
+      smp_send = 1;
+      clk_smp = 1;
+      #10.0;
+      clk_smp = 0;
+      #1.0;
+      smp_send = 0;
+      index = model.acquisition.next_index;
+
+      // The arm lands 4 cycles after the last pass in the first trial and 6 cycles before pass 0 in the
+      // last one.
+      #(start + common_ns - $realtime);
+      fork
+        begin
+          #40.0;
+          reg_write(REG_CTRL, 32'h1);
+        end
+        begin
+          #((24 + passes + k) * wl_ps / 1000.0 + 0.1);
+          clk_smp = 1;
+          #10.0;
+          clk_smp = 0;
+        end
+      join
+      wait_update_done("arm sweep trial");
+      #100;
+
+      for (int p = 0; p < passes; p++) begin
+        model.acquisition.correlate(0, p, sum_i, sum_q);
+        magnitude.push_back(model.acquisition.magnitude(sum_i, sum_q, 0));
+      end
+      reg_read(REG_STATUS, status);
+      reg_read(REG_PEAKMAG, peak);
+      reg_read(REG_PEAKINFO, info);
+      reg_read(REG_SYNCIDX, sync);
+      check(index != last_sync, "arm sweep: the sample index equals the last sync index");
+      if (status[3:2] == 2'd3) begin
+        int phase = info[21:16];
+        check(phase < passes && info[15:0] == index && info[25:24] == 2'b00 && peak == magnitude[phase]
+              && sync[15:0] == 16'(index - 4 * phase),
+              $sformatf("arm sweep trial %0d: synced with PEAKMAG %0d, PEAKINFO %08h, SYNCIDX %0d on sample %0d", k,
+                        peak, info, sync[15:0], index));
+        outcome.push_back(phase);
+      end else begin
+        check(status[3:2] == 2'd1 && (sync[15:0] == index || sync[15:0] == last_sync),
+              $sformatf("arm sweep trial %0d: STATUS %08h, SYNCIDX %0d, sample %0d, last sync %0d", k, status,
+                        sync[15:0], index, last_sync));
+        outcome.push_back((sync[15:0] == last_sync) ? passes : passes + 1);
+      end
+      last_sync = sync[15:0];
+      listing = {listing, $sformatf(" %0d", outcome[k])};
+    end
+
+    // From an arm after the window to one before pass 0, each trial moves the arm by one pass. The arm
+    // that meets the last pass drops the window's close, so that trial keeps the last sync index.
+    note($sformatf("arm sweep: outcomes%s, where %0d is the dropped close and %0d an arm after it", listing,
+                   passes, passes + 1));
+    check(outcome[0] == passes + 1 && outcome[trials - 1] == 0, "arm sweep: the trials do not span the passes");
+    for (int k = 1; k < trials; k++) begin
+      int previous = outcome[k - 1];
+      bit expected = (previous == passes + 1) ? (outcome[k] >= passes) : (outcome[k] == ((previous > 0) ? previous - 1 : 0));
+      check(expected, $sformatf("arm sweep: outcome %0d follows %0d with the sample one clk_wl period later", outcome[k],
+                                previous));
+    end
+
+    smp_mode = SMP_WL;
+    burst_on = 0;
+    noise_amplitude = saved_noise;
+    command_paused(32'h2, "arm sweep end");
+    check_status("arm sweep end");
+    check_counters("arm sweep end");
   endtask
 
   task automatic test_acquire_cell();
@@ -1488,6 +1668,40 @@ module bbrx_tb;
                     cuts, 16 * passes));
   endtask
 
+  // The sample reset ends once the core has recovered, and the line fills from new samples.
+  task automatic end_sample_reset(bit core_reset, string what);
+    if (core_reset) begin
+      core_reset_release();
+      wait_op_ready(3000.0, what);
+      wait_update_done(what);
+      u_dec.quiet_allowed = 0;
+    end
+    repeat (12) @(posedge clk_smp);
+    @(negedge clk_smp);
+    smp_rst_n = 1;
+    fill_check(what);
+  endtask
+
+  // The shortest sample reset, one high cycle, and a second reset while the echo of the first request
+  // is still high.
+  task automatic double_sample_reset(bit stop_clock, bit core_reset, string what);
+    @(negedge clk_smp);
+    smp_rst_n = 0;
+    repeat (4) @(posedge clk_smp);
+
+    // clk_wl stops at the edge that ends the first handshake, so the core never sees the request fall
+    if (stop_clock) wl_run = 0;
+    @(negedge clk_smp);
+    smp_rst_n = 1;
+    if (core_reset) core_reset_assert(what);
+    @(negedge clk_smp);
+    smp_rst_n = 0;
+    model.acquisition.restart();
+    repeat (6) @(posedge clk_smp);
+    if (stop_clock) wl_run = 1;
+    end_sample_reset(core_reset, what);
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     bit [31:0] clkstat;
@@ -1503,7 +1717,7 @@ module bbrx_tb;
     longint operations;
     longint nops;
     bit [11:0] core_registers[7] = '{REG_STATUS, REG_PEAKMAG, REG_PEAKINFO, REG_SYNCIDX, REG_ROWS, REG_PASSES, REG_CUTS};
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     smp_mode = SMP_WL;
     smp_edges = 25;
     power_on();
@@ -1622,10 +1836,16 @@ module bbrx_tb;
     measure_passes(50, "pass count 63");
     smp_edges = 25;
 
-    // sample-side reset alone: the line restarts, and the first sample after it is taken
+    // sample-side reset alone, with a window open: the line restarts, the window closes without a
+    // sync, and the first sample after the reset is taken
     reg_write(REG_MFCTRL, mfctrl(10, 0, 1, 0));
-    reg_write(REG_UPDATE, 0);
-    wait_update_done("sample reset");
+    reg_write(REG_THR1, 0);
+    reg_write(REG_THR2, 32'hFFFF_FFFF);
+    reg_write(REG_WINDOW, 1000);
+    arm_paused();
+    repeat (4) @(posedge clk_smp);
+    check(model.acquisition.state == TRIG_WINDOW, "sample reset: the model opened no window");
+    check_status("sample reset, window open");
     @(negedge clk_smp);
     smp_rst_n = 0;
     @(posedge clk_smp);
@@ -1633,6 +1853,7 @@ module bbrx_tb;
     repeat (4) @(posedge clk_smp);
     #0.1;
     smp_send = 0;
+    check_status("sample reset, window closed by the restart");
 
     // both thresholds at the peak of the first interval, which reaches each of them exactly
     predict_samples(LINE, predicted);
@@ -1673,6 +1894,26 @@ module bbrx_tb;
     pause_samples();
     check_counters("sample reset");
 
+    // sample resets that meet each other, a stopped core clock or a core reset
+    // The sample clock runs free here, so that it keeps running while clk_wl stands.
+    command_paused(32'h2, "sample resets");
+    smp_mode = SMP_FREE;
+    smp_period = 22.727;
+    smp_send = 0;
+    repeat (4) @(posedge clk_smp);
+    double_sample_reset(0, 0, "back-to-back sample resets");
+    double_sample_reset(1, 0, "back-to-back sample resets, core clock stopped");
+    double_sample_reset(0, 1, "back-to-back sample resets, core reset between them");
+    @(negedge clk_smp);
+    smp_rst_n = 0;
+    repeat (8) @(posedge clk_smp);
+    core_reset_assert("sample reset held through a core reset");
+    model.acquisition.restart();
+    repeat (6) @(posedge clk_smp);
+    end_sample_reset(1, "sample reset held through a core reset");
+    smp_mode = SMP_WL;
+    smp_edges = 25;
+
     // 50 passes at the WLAN sample rate: an interval is cut once two samples wait
     command_paused(32'h2, "cuts");
     reg_write(REG_MFCTRL, mfctrl(50, 0, 1, 0));
@@ -1699,7 +1940,7 @@ module bbrx_tb;
     int match_count;
     bit [15:0] found;
     int first_kept;
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     smp_mode = SMP_FREE;
     smp_period = 22.75;
     power_on();
@@ -1735,6 +1976,51 @@ module bbrx_tb;
     read_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "overrun, STATUS after the third unreleased row");
     check(model.acquisition.overrun, "overrun: the model did not set the flag");
     check_sync("overrun");
+
+    // A STORE in every cycle while a row completes: the row waits 8 cycles and then holds one STORE
+    // for one cycle. The stream starts two samples after a row and ends well before the next but one.
+    begin
+      bit [15:0] committed = model.acquisition.committed;
+      longint low_before;
+      int stream = 500;
+      while (model.acquisition.committed == committed) @(posedge clk_smp);
+      repeat (2) @(posedge clk_smp);
+      committed = model.acquisition.committed;
+      low_before = u_seq.ready_low_edges;
+      for (int k = 0; k < stream; k++) push(make_op(OP_STORE, 16'hFFFF, 0, k % 4, 0, 0, 0, 16 * (64 + k % 8), 0));
+      while (u_seq.queue.size() > 0) @(posedge neighbour_clk);
+      check(model.acquisition.committed == committed + 1,
+            $sformatf("row contention: %0d rows completed during the stream", model.acquisition.committed - committed));
+      repeat (20) @(posedge neighbour_clk);
+      check(u_seq.ready_low_edges - low_before == 1,
+            $sformatf("row contention: op_ready low for %0d cycles in a stream of %0d STOREs and one row",
+                      u_seq.ready_low_edges - low_before, stream));
+      push(make_op(OP_WAIT, 16'h0000, 0, 0, 0, 0, 0, 0, committed + 1));
+      push_row_readback(16 * model.acquisition.row_address(committed));
+      for (int r = 64; r < 72; r++) push_row_readback(16 * r);
+      drain(2000.0, "row contention");
+    end
+
+    // Released counts that the mod 65536 difference wraps. A RELEASE of 65534 leaves two rows
+    // outstanding before the first one is written, and one of 32 rows beyond the committed count leaves
+    // 65504 outstanding.
+    reg_write(REG_STORECFG, storecfg(2, 0, 200, 4));
+    arm_paused();
+    push(make_op(OP_RELEASE, 16'h0000, 0, 0, 0, 0, 0, 0, 16'hFFFE));
+    for (int j = 1; j <= 3; j++) begin
+      wait_rows(j, 2000.0, "release ahead");
+      check(model.acquisition.overrun == (j == 3), $sformatf("release ahead: model overrun %0d at row %0d",
+                                                            model.acquisition.overrun, j));
+      read_expect(REG_STATUS, (j == 3) ? 32'h0000_0200 : 0, 32'h0000_0200, $sformatf("release ahead, STATUS at row %0d", j));
+    end
+    arm_paused();
+    wait_rows(2, 2000.0, "release beyond");
+    read_expect(REG_STATUS, 0, 32'h0000_0200, "release beyond, STATUS at row 2");
+    push(make_op(OP_RELEASE, 16'h0000, 0, 0, 0, 0, 0, 0, 34));
+    wait_rows(3, 2000.0, "release beyond");
+    check(model.acquisition.overrun, "release beyond: the model did not set the flag");
+    read_expect(REG_STATUS, 32'h0000_0200, 32'h0000_0200, "release beyond, STATUS at row 3");
+    check_sync("release beyond");
 
     // arm with stop acts as stop: the trigger and the store stop, and the flags and rows stay
     command_paused(32'h3, "arm with stop");
@@ -1983,6 +2269,9 @@ module bbrx_tb;
                              32'h00FF_FF13, 32'hFFFF_FFFF, last_mask, 32'hFFFF_FFFF, last_mask};
     bit [31:0] resets[10] = '{MFCTRL_RESET, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 16, 0, STORECFG_RESET, 0, 0, 0, 0};
     bit [11:0] unused[4] = '{12'h00C, 12'h04C, REG_CODE0 + 12'(4 * CODE_WORDS), 12'hFFC};
+    bit [11:0] held[$];
+    bit [31:0] held_masks[$];
+    bit [11:0] free[$] = '{REG_CLKSEL, REG_ID, REG_CLKSTAT, REG_STATUS, REG_CUTS};
     read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     for (int k = 0; k < 10; k++) read_expect(addresses[k], resets[k], 32'hFFFF_FFFF, "reset value");
     foreach (patterns[p])
@@ -2022,6 +2311,62 @@ module bbrx_tb;
     model.update(0, 0, 0);
     check(u_ahb.list_rdata[2][3], $sformatf("CLKSTAT %08h two cycles after an UPDATE write", u_ahb.list_rdata[2]));
     wait_update_done("registers");
+
+    // every word of the update set waits behind a pending update and then lands
+    for (int k = 0; k < 6; k++) begin
+      held.push_back(addresses[k]);
+      held_masks.push_back(masks[k]);
+    end
+    for (int w = 0; w < CODE_WORDS; w++) begin
+      held.push_back(REG_CODE0 + 12'(4 * w));
+      held.push_back(REG_CODE1 + 12'(4 * w));
+      held_masks.push_back((w == CODE_WORDS - 1) ? last_mask : 32'hFFFF_FFFF);
+      held_masks.push_back((w == CODE_WORDS - 1) ? last_mask : 32'hFFFF_FFFF);
+    end
+    foreach (unused[k]) free.push_back(unused[k]);
+    foreach (held[k]) begin
+      bit [31:0] value = (32'h3C5A_C3A5 ^ (32'h0001_0001 * k)) & held_masks[k];
+      u_ahb.update_may_pend = 1;
+      u_ahb.write_pair(REG_UPDATE, 0, held[k], value);
+      model.update(0, 0, 0);
+      model.registers.set_register(held[k], value);
+      check(u_ahb.list_waits[1] > 0, $sformatf("register %03h written during a pending update without wait states", held[k]));
+      wait_update_done("held write");
+      read_expect(held[k], value, 32'hFFFF_FFFF, "held write");
+    end
+
+    // CTRL and UPDATE behind an update start the next one once it ends
+    u_ahb.update_may_pend = 1;
+    u_ahb.write_pair(REG_UPDATE, 0, REG_CTRL, 32'h2);
+    model.update(0, 0, 0);
+    model.update(1, 0, 1);
+    check(u_ahb.list_waits[1] > 0, "CTRL written during a pending update without wait states");
+    wait_update_done("CTRL behind UPDATE");
+    u_ahb.update_may_pend = 1;
+    u_ahb.write_pair(REG_UPDATE, 0, REG_UPDATE, 0);
+    model.update(0, 0, 0);
+    model.update(0, 0, 0);
+    check(u_ahb.list_waits[1] > 0, "UPDATE written during a pending update without wait states");
+    wait_update_done("UPDATE behind UPDATE");
+
+    // writes outside the update set complete at once
+    // CLKSEL is written with the applied source, so no switch starts.
+    foreach (free[k]) begin
+      u_ahb.update_may_pend = 1;
+      u_ahb.write_pair(REG_UPDATE, 0, free[k], 32'hA5A5_5A5A & ~32'h1);
+      model.update(0, 0, 0);
+      check(u_ahb.list_waits[1] == 0, $sformatf("write of %03h took %0d wait states behind an update", free[k],
+                                                u_ahb.list_waits[1]));
+      wait_update_done("free write");
+    end
+    read_expect(REG_CLKSEL, 0, 32'hFFFF_FFFF, "CLKSEL written behind an update");
+    read_expect(REG_CLKSTAT, 0, 32'h0000_0003, "CLKSTAT after CLKSEL writes of the applied source");
+    foreach (unused[k]) read_expect(unused[k], 0, 32'hFFFF_FFFF, "unlisted address written behind an update");
+    read_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID written behind an update");
+
+    // back to the reset values
+    for (int k = 0; k < 6; k++) reg_write(addresses[k], resets[k]);
+    for (int k = 6; k < held.size(); k++) reg_write(held[k], 0);
   endtask
 
   task automatic test_random_ops();

@@ -40,3 +40,12 @@ Runs
      -
      - 9,268 cells and taps, 50.9% of L core
      - placement_1
+   * - route 1, first whole sign-off
+     - GDS, whole sign-off
+     - +16.1 wlan, +224.5 cellular (SS, extracted)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 9,532 cells (63,338 placed)
+     - signoff_1

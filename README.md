@@ -13,30 +13,37 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 
 ![Placed layout: L-shaped outline with the north-east quarter cut out, vector banks in the centre, matched filter under the notch](doc/bbrx_placed.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement are in place; clock trees, routing and the whole
-sign-off run are the next step. Open items are listed in `signoff/pending`
-and below.
+**Status: not signed off.** The design is routed to GDS on one database in
+the three modes, and the first whole sign-off run met timing at every
+corner, DRC, LVS and the IR drop, but failed on port buffers, unlisted
+crossings and its own set-up (runs/signoff_1). The flow now buffers every
+port; the open items stand in `signoff/pending`.
 
 ## Targets and results
 
+Figures from the whole sign-off run are marked with the run record that
+holds them; the testbench figures come from the sign-off command's bench
+check.
+
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock, WLAN, SS | 909 ps | placed WNS +28.5 ps, TNS 0 (ideal clocks) | runs/placement_1 |
-| Main clock, cellular, SS | 1,302 ps | placed WNS +312.0 ps, TNS 0 (ideal clocks) | runs/placement_1 |
-| Vector operations per core cycle | 1.0 | 1.0000 | bench `+test=workload` |
-| Correlations per core cycle (WLAN, 25 passes) | 2.0 | 2.0000 | bench `+test=workload` |
-| Clock switch, clk_wl to clk_cl | 7.81 ns (6 cycles of clk_cl) | see bench | bench `+test=switch` |
-| Clock switch, clk_cl to clk_wl | 7.81 ns | see bench | bench `+test=switch` |
+| Setup, wlan at SS (909 ps) | slack >= 0 | +16.1 ps | runs/signoff_1 |
+| Setup, cellular at SS (1,302 ps) | slack >= 0 | +224.5 ps | runs/signoff_1 |
+| Setup, shift at SS (10 ns) | slack >= 0 | +655.9 ps | runs/signoff_1 |
+| Hold, every mode and corner | slack >= 0 | +9.3 ps (FF) | runs/signoff_1 |
+| Vector operations per core cycle | 1.0 | 1.0 | bench `+test=workload` |
+| Correlations per core cycle | 2.0 | 2.0 (WLAN and cellular) | bench `+test=workload`, `workload_cell` |
+| Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns | bench `+test=switch` |
+| Clock switch, clk_cl to clk_wl | 7.81 ns | 6.23 ns | bench `+test=switch` |
 | Shortest clk_core phase | 454.5 ps | asserted in every run | RTL assertion |
-| Size | about 50,000 cells | 54,420 synthesized (TAPS 16) | runs/taps_sizing |
+| Insertion, either synthesizer pin (SS) | 350 ps | 253 ps (pin to root 43.5, tree 210) | runs/signoff_1 |
+| clk_core skew per mode (SS) | 80 ps | 35.9 ps | runs/signoff_1 |
+| Modes at every port register | 25 ps | 1.2 ps (first clock tree) | clock check on the first tree |
+| SLVT share | 32% | 8.7% | runs/signoff_1 |
+| Static IR drop per rail | 2% | 1.14% | runs/signoff_1 |
 | Utilization over the L core | 53% | 50.9% placed | runs/placement_1 |
-| SLVT share | at most 32% | 8.3% placed | runs/placement_1 |
-| clk_core skew | 80 ps | not built yet | |
-| Insertion delay, either synthesizer pin | 350 ps | not built yet | |
-| Mode match at port registers | 25 ps | not built yet | |
-| Static IR drop per rail | 2% | not routed yet | |
-| Setup and hold at every corner, all modes | met | not routed yet | |
+| Size | about 50,000 cells | 54,420 synthesized (TAPS 16) | runs/taps_sizing |
+| DRC, LVS, router violations | none | 0, pass, 0 | runs/signoff_1 |
 
 ## Layout of the repository
 

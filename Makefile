@@ -30,9 +30,11 @@ endef
 
 layout_stage = $(call stage,$(1),$(2) flow/$(3).tcl $(SETUP),$(call layout,flow/$(3).tcl,$(BUILD)/$(1).log))
 
-.PHONY: all synth floorplan global place picture ci ci-flow equivalence early check-floorplan reset-check bench test clean
+.PHONY: all synth floorplan global place picture cts repair global-route detail-route finish gds \
+  routed-picture power-sources ci ci-flow equivalence early check-floorplan reset-check \
+  bench test clean
 
-all: place picture
+all: place picture gds routed-picture power-sources
 
 synth:
 	@mkdir -p $(BUILD)/synth
@@ -56,6 +58,56 @@ place: global
 	  MODE=cellular $(call layout,flow/report_timing.tcl,$(BUILD)/timing_cellular.log))
 	@grep -h "^placed" $(BUILD)/timing_wlan.rpt $(BUILD)/timing_cellular.rpt
 
+# CLOCK TREE, REPAIR AND ROUTING
+# Each database is timed in every sign-off mode at every corner. The modes of one corner run in
+# a row, so that cellular can compare its port registers with wlan.
+MODES := wlan cellular shift
+CORNERS := slow typical fast
+MODE_SDC := $(addprefix constraints/,$(addsuffix .sdc,$(MODES)))
+ROUTE_SETUP := flow/modes.tcl $(MODE_SDC)
+
+# $(call reports,STAGE)
+reports = $(call stage,$(1)_reports,$(BUILD)/$(1).odb flow/report_stage.tcl $(MODE_SDC) $(SETUP), \
+  $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),STAGE=$(1) MODE=$(mode) CORNER=$(corner) \
+    $(call layout,flow/report_stage.tcl,$(BUILD)/$(1)_$(mode)_$(corner).log) &&)) true)
+summary = @grep -h "^$(1)_.*: \|^$(1)_.* clock: " $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),$(BUILD)/$(1)_$(mode)_$(corner).rpt))
+
+cts: place
+	$(call layout_stage,7_cts,$(BUILD)/6_placed.odb,cts)
+	$(call reports,7_cts)
+	$(call summary,7_cts)
+
+repair: cts
+	$(call layout_stage,8_repaired,$(BUILD)/7_cts.odb $(ROUTE_SETUP),repair)
+	$(call reports,8_repaired)
+	$(call summary,8_repaired)
+
+global-route: repair
+	$(call layout_stage,9_groute,$(BUILD)/8_repaired.odb $(ROUTE_SETUP),global_route)
+	$(call reports,9_groute)
+	$(call summary,9_groute)
+
+detail-route: global-route
+	$(call layout_stage,10_routed,$(BUILD)/9_groute.odb $(ROUTE_SETUP),detail_route)
+
+finish: detail-route
+	$(call layout_stage,11_final,$(BUILD)/10_routed.odb,finish)
+	$(call reports,11_final)
+	$(call summary,11_final)
+
+# GDS
+# The final DEF streamed by KLayout with the kit's cell layouts; the memories stay black boxes.
+gds: finish
+	$(call stage,gds,$(BUILD)/11_final.def flow/gds.py,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/11_final.def \
+	  -rd gds_file=$(BUILD)/bbrx.gds -rd top_cell=bbrx > $(BUILD)/gds.log 2>&1)
+	@tail -1 $(BUILD)/gds.log
+
+# POWER SOURCES
+# The bumps on the M9 straps that feed the sign-off drop analysis.
+power-sources: finish
+	$(call layout_stage,power_sources,$(BUILD)/11_final.odb,power_sources)
+	@grep -h "^power sources" $(BUILD)/power_sources.log
+
 # PICTURE
 # The placed layout with cells and macros, drawn by OpenROAD from the DEF.
 picture: place
@@ -63,6 +115,12 @@ picture: place
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	convert $(BUILD)/bbrx_placed.png -resize 900x -colors 32 doc/bbrx_placed.png
 	@ls -l doc/bbrx_placed.png
+
+routed-picture: finish
+	PICTURE_DEF=$(BUILD)/11_final.def PICTURE_PNG=$(BUILD)/bbrx_routed_full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/routed_picture.log 2>&1
+	convert $(BUILD)/bbrx_routed_full.png -resize 1200x -colors 16 PNG8:$(BUILD)/bbrx_routed.png
+	@ls -l $(BUILD)/bbrx_routed.png
 
 # CONTINUOUS INTEGRATION
 # Through global placement and stitching. Every stage stops on a constraint that names or does
@@ -79,8 +137,11 @@ equivalence: global
 early: global
 	signoff run signoff/bbrx.toml --early $(BUILD)/5_stitched.def
 
+# The check reads whatever DEF it is given and builds nothing, so a planted fault can run it on a
+# copy of the build. CI runs the flow first.
 CHECK_DEF ?= $(BUILD)/5_stitched.def
-check-floorplan: global
+check-floorplan:
+	@test -f $(CHECK_DEF) || { echo "check-floorplan: no $(CHECK_DEF)"; exit 1; }
 	PLACED_DEF=$(CHECK_DEF) $(call check,flow/check_floorplan.tcl)
 
 ci: ci-flow equivalence early check-floorplan

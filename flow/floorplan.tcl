@@ -29,12 +29,14 @@ source $platform/openRoad/make_tracks.tcl
 routing_layers
 
 # MACROS
-# Corners on the site and row grid of the core.
+# Corners on the site grid of the core, and on a row edge that is also an M4 track. The
+# memories' pins are M4 bars a whole number of track pitches (48 nm) above their corner, and the
+# router reaches them only on a track; every eighth row edge (2.16 um) is on both grids.
 proc on_grid {x y} {
   set site 0.054
-  set row 0.27
+  set rows 2.16
   list [expr {$::margin + floor(($x - $::margin) / $site + 1e-6) * $site}] \
-       [expr {$::margin + floor(($y - $::margin) / $row + 1e-6) * $row}]
+       [expr {floor($y / $rows + 1e-6) * $rows}]
 }
 
 set block [ord::get_db_block]
@@ -54,25 +56,29 @@ if {[llength $banks] != 8 || [llength $fifo] != 1} {
 # Eight banks as a 2 x 4 block in the centre, west of the notch corner and across the line
 # between the south band and the north-west arm. Each pair faces a shared channel (FN on the
 # west with its pins east, N on the east with its pins west) that holds the bank registers and
-# the rotate crossbar. The pairs stand back to back, and the two rows abut.
+# the rotate crossbar. The pairs stand back to back and abut exactly, since snapping each to the
+# site grid left 10 nm between their obstructions, which breaks the spacing rules. The rows
+# stand 0.48 um apart: abutting, the lowest pins of the upper row lay 48 nm above the lower
+# row's obstruction, where the router could not reach them.
 set bank_width 8.36
 set bank_height 42.0
+set row_gap 0.48
 set channel 10.8
 set block_width [expr {4 * $bank_width + 2 * $channel}]
 set corner_gap 20.0
 set block_east [expr {$notch_x - $margin - $corner_gap}]
 set block_west [expr {$block_east - $block_width}]
-set block_south [expr {$notch_y - $margin - $bank_height}]
+set block_south [lindex [on_grid 0 [expr {$notch_y - $margin - $bank_height - $row_gap / 2}]] 1]
+set west_pair [lindex [on_grid [expr {$block_west + $bank_width + $channel}] 0] 0]
 set columns [list \
-  [list $block_west MY] \
-  [list [expr {$block_west + $bank_width + $channel}] R0] \
-  [list [expr {$block_west + 2 * $bank_width + $channel}] MY] \
-  [list [expr {$block_west + 3 * $bank_width + 2 * $channel}] R0]]
+  [list [lindex [on_grid $block_west 0] 0] MY] \
+  [list $west_pair R0] \
+  [list [expr {$west_pair + $bank_width}] MY] \
+  [list [lindex [on_grid [expr {$west_pair + 2 * $bank_width + $channel}] 0] 0] R0]]
 set channels {}
 foreach index {0 1 2 3 4 5 6 7} {
   lassign [lindex $columns [expr {$index % 4}]] x orientation
-  set y [expr {$block_south + ($index / 4) * $bank_height}]
-  lassign [on_grid $x $y] x y
+  set y [expr {$block_south + ($index / 4) * ($bank_height + $row_gap)}]
   place_macro -macro_name [[lindex $banks $index] getName] -location [list $x $y] -orientation $orientation -exact
   if {$index % 2 == 0 && $index < 4} {
     lappend channels [expr {$x + $bank_width}]
@@ -93,8 +99,8 @@ foreach inst [concat $banks $fifo] {
 # CHANNEL MOUTHS
 # Soft blockages over both ends of each bank channel keep the global placer from closing the
 # mouths with logic that has no business there, so the channel's wires can leave it.
-set block_top [expr {[lindex [on_grid 0 $block_south] 1] + 2 * $bank_height}]
-set block_bottom [lindex [on_grid 0 $block_south] 1]
+set block_top [expr {$block_south + 2 * $bank_height + $row_gap}]
+set block_bottom $block_south
 foreach west $channels {
   set east [expr {$west + $channel}]
   create_blockage -soft -region [list $west [expr {$block_bottom - 3.0}] $east [expr {$block_bottom + 3.0}]]
@@ -261,7 +267,7 @@ set core_north [expr {$die_height - $margin}]
 set notch_west [expr {$notch_x - $margin}]
 set notch_south [expr {$notch_y - $margin}]
 set west_edge [expr {$block_west - $halo}]
-set arm_south [expr {$block_bottom + 2 * $bank_height + $halo}]
+set arm_south [expr {$block_top + $halo}]
 
 set south_east [list $notch_west $margin $core_east $notch_south]
 set seeds [dict create \

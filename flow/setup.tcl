@@ -1,6 +1,10 @@
 # LIBRARIES
+# The slow corner, or the corners that a stage names in corners before it sources this file.
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD)
+if {![info exists corners]} {
+  set corners slow
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavor {R L SL} {
@@ -9,13 +13,26 @@ foreach flavor {R L SL} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 
-foreach flavor {RVT LVT SLVT} {
-  foreach group {SEQ AO INVBUF OA SIMPLE} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_SS_nldm_2*.lib*]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+set libraries {}
+foreach corner $corners {
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  # The kit has two fast RVT files of the simple gates; the first by name is of the same release
+  # as the slow and typical ones.
+  foreach flavor {RVT LVT SLVT} {
+    foreach group {SEQ AO INVBUF OA SIMPLE} {
+      dict lappend libraries $corner \
+        [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_2*.lib*]] 0]
+    }
+  }
+  dict lappend libraries $corner $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+  foreach file [dict get $libraries $corner] {
+    read_liberty {*}$scope $file
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 
 source flow/cells.tcl
 set_dont_use $dont_use_cells
@@ -32,9 +49,10 @@ proc read_checked_sdc {file} {
   }
 }
 
-# Signals stay on M2 to M7, above the M1 cell pins. M8 and M9 carry power only.
+# Signals stay on M2 to M7, above the M1 cell pins, and the clock trunks on M5 and M6; the
+# nets into the clock pins route as signals do. M8 and M9 carry power only.
 proc routing_layers {} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_routing_layers -signal M2-M7 -clock M5-M6
 }
 
 # The platform gives M8 and M9 no resistance, which stops any analysis of the grid: take the

@@ -1,9 +1,10 @@
-include = "signoff/bbrx.limits.toml"
+include = ["signoff/bbrx.limits.toml", "signoff/bbrx.power.toml"]
 design = "design.json"
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/6_placed.def"
+def = "build/flow/11_final.def"
+gds = "build/flow/bbrx.gds"
 
 # MODES
 [[mode]]
@@ -45,16 +46,20 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 workload = "test=workload"
 
 # FAULTS
+# Each fault writes its bad input over the one that the check reads by default, in the copy of
+# the build that the fault gets, so the same command passes on a clean copy and fails here.
 [[fault]]
 name = "turned_bank"
-build = "tclsh tests/faults/turn_macro.tcl"
-command = "make check-floorplan CHECK_DEF=build/flow/fault_turned.def"
+needs = ["build/flow/5_stitched.def"]
+build = "tclsh tests/faults/turn_macro.tcl build/flow/5_stitched.def build/flow/5_stitched.def"
+command = "make check-floorplan"
 says = "not N or FN"
 
 [[fault]]
 name = "moved_pin"
-build = "tclsh tests/faults/move_pin.tcl"
-command = "make check-floorplan CHECK_DEF=build/flow/fault_moved.def"
+needs = ["build/flow/5_stitched.def"]
+build = "tclsh tests/faults/move_pin.tcl build/flow/5_stitched.def build/flow/5_stitched.def"
+command = "make check-floorplan"
 says = "not the west edge"
 
 [[fault]]
@@ -65,18 +70,69 @@ says = "RESET FAIL"
 
 [[fault]]
 name = "cut_scan_chain"
-build = "make scan-fault FAULT=cut"
-command = "make scan-check SCAN_NETLIST=build/flow/fault_scan_cut.v"
+needs = ["build/flow/5_stitched.v", "build/flow/5_stitched.log"]
+build = "make scan-fault FAULT=cut && cp build/flow/fault_scan_cut.v build/flow/5_stitched.v"
+command = "make scan-check"
 says = "SCAN FAIL"
 
 [[fault]]
 name = "delayed_wlan_branch"
-build = "make clock-fault FAULT=branch"
-command = "make clock-check CHECK_DB=build/flow/fault_clock_branch.odb CLOCK_CORNERS=SS"
+needs = ["build/flow/7_cts.odb"]
+build = "make clock-fault FAULT=branch && cp build/flow/fault_clock_branch.odb build/flow/7_cts.odb"
+command = "make clock-check CLOCK_CORNERS=SS"
 says = "MISS:"
 
 [[fault]]
 name = "slvt_over_share"
-build = "make vt-fault FAULT=share"
-command = "make vt-check CHECK_DB=build/flow/fault_vt_share.odb"
+needs = ["build/flow/7_cts.odb"]
+build = "make vt-fault FAULT=share && cp build/flow/fault_vt_share.odb build/flow/7_cts.odb"
+command = "make vt-check"
 says = "MISS: SLVT"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "bbrx_trig"
+text = ["end else if (cmd_arm) begin"]
+reason = "the enclosing condition requires an arm or a stop, so the else arm of the arm test is never taken"
+
+[[coverage.exclude]]
+module = "bbrx_mf_square"
+text = ["magnitude <= |total[MAG_W-1:32] ? 32'hFFFF_FFFF : total[31:0];"]
+reason = "at TAPS 16 a three-segment dwell sum is at most 49,152 in I and Q, whose magnitude squared stays below 2^32; saturation needs TAPS of 22 or more"
+
+[[coverage.exclude]]
+module = "bbrx_ingest"
+text = ["default: begin"]
+reason = "the two unused codes of write_state can only come from its power-up value, which no reset-free simulation from zeros produces"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_capture.status_toggle", "u_ahb.u_load.update_ack", "u_ahb.u_status.status_ack", "u_ahb.u_update.update_request", "u_clkctl.u_switch.applied", "u_clkctl.u_switch.cl_keep", "u_clkctl.u_switch.cl_on", "u_clkctl.u_switch.wl_keep", "u_clkctl.u_switch.wl_on", "u_ingest.acknowledge", "u_ingest.opened", "u_ingest.overflow_acknowledge", "u_ingest.overflow_flag", "u_ingest.read_binary[6]", "u_ingest.read_gray_low", "u_ingest.write_binary[6]", "u_ingest.write_gray_low", "u_ingest.write_state[2]"]
+reason = "two-stage synchronizers: the update and status handshakes, the applied select and the branch states of the clock switch, and the FIFO's Gray pointers, flags and reset handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_clkctl.u_reset_core.stage2"]
+reason = "the asynchronous core reset is released through a synchronizer in every domain, and its released copy is seen by the sample and bus sides through synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_regs.cfg_thr1", "u_ahb.u_regs.cfg_thr2", "u_ahb.u_regs.cfg_window", "u_ahb.u_regs.cfg_write_mode", "u_ahb.u_regs.cfg_store_antenna", "u_ahb.u_regs.cfg_last_row", "u_ahb.u_regs.cfg_delay", "u_ahb.u_regs.cfg_base_row", "u_ahb.u_regs.cfg_dwell_segments", "u_ahb.u_regs.cfg_pass_count", "u_ahb.u_regs.cfg_antenna", "u_ahb.u_regs.g_code[*].word0", "u_ahb.u_regs.g_code[*].word1", "u_ahb.u_update.update_command"]
+reason = "configuration registers are held with wait states while an update is pending, and the core copies load on cfg_load, which follows the update request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_capture.hold_sync_index", "u_ahb.u_capture.hold_rows", "u_ahb.u_capture.hold_peak_mag", "u_ahb.u_capture.hold_peak_info", "u_ahb.u_capture.hold_passes", "u_ahb.u_capture.hold_flags", "u_ahb.u_capture.hold_cuts"]
+reason = "the status holding register is held until the bus side acknowledges, and the bus copy loads when the status toggle's synchronizer shows a change"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkctl.u_switch.cl_count", "u_clkctl.u_switch.u_sel_cl.stage2", "u_clkctl.u_switch.wl_count", "u_clkctl.u_switch.u_sel_wl.stage2"]
+to = ["u_opif.op_ready_q", "u_symout.sym_valid_q"]
+reason = "each half of the quiet signal comes from one synthesizer branch; it moves only while that branch drives clk_core, where it is synchronous, and the other branch's half is high and static while its gate is shut, because that gate opens only after the branch's keep synchronizer shows the other branch off"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]"]
+reason = "immediate bits 19 to 16 of the operation word are used by no operation"

@@ -227,9 +227,9 @@ vt-fault:
 	  $(call check_database,tests/faults/swap_slvt.tcl)
 
 # SIGN-OFF OF THE SOURCES
-# Lock, design description, the testbench and its mutants.
+# Lock, design description, the testbench, its mutants and, since the RTL freeze, coverage.
 bench:
-	signoff run signoff/bbrx.toml --only lock,design,bench,mutants --out build/signoff-sources
+	signoff run signoff/bbrx.toml --only lock,design,bench,mutants,coverage --out build/signoff-sources
 
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
@@ -242,6 +242,19 @@ test:
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# SIGN-OFF
+# Every stage to GDS, the whole sign-off command, then the project's own checks on the final
+# database. The scan shift runs on the stitched netlist, whose chains the later stages keep.
+SIGNOFF_OUT ?= build/signoff-full
+.PHONY: signoff
+signoff: gds power-sources routed-picture
+	signoff run signoff/bbrx.toml --out $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory clock-check CHECK_DB=$(BUILD)/11_final.odb
+	$(MAKE) --no-print-directory vt-check CHECK_DB=$(BUILD)/11_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/11_final.def
+	$(MAKE) --no-print-directory reset-check
 
 clean:
 	rm -rf $(BUILD)

@@ -23,7 +23,7 @@ RTL.
    * - Port skew (sign-off)
      - 15.8 ps
    * - Static IR drop (sign-off)
-     - 1.14% (8.0 mV), fed at 8 VDD and 6 VSS bumps on M9
+     - 1.14% (8.0 mV), but fed over the whole M9 pins, which proves nothing
    * - Power on the workload (sign-off)
      - 62.3 mW (macros 37.9 mW, clock 4.6 mW)
    * - Router violations, DRC, LVS
@@ -47,6 +47,12 @@ The sign-off verdict was FAIL. The items and what followed:
   copy of the build that a fault gets holds only the files that it names,
   and the floorplan check rebuilt the flow. Each fault now names the files
   it needs and writes its bad input over the check's default input.
+- ``ir``: the run was fed over the 22 M9 pin shapes of each rail ("static,
+  with ideal supplies: VDD over its 22 pin shapes on M9"), because the
+  configuration did not yet include the generated bump patches. That figure
+  proves nothing about the bumps. The configuration now includes them (8 VDD
+  and 6 VSS bumps of 16 um on a 50 um grid, 252 feed points), and the drop
+  at the bumps is still to be measured.
 - ``record``: no ``runs/signoff.csv`` yet.
 - ``bench``, ``coverage``, ``mutants``, ``gatesim``: the run read the
   testbench while it was being changed for the mutant survivors; the

@@ -15,9 +15,21 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 
 **Status: not signed off.** The design is routed to GDS on one database in
 the three modes, and the first whole sign-off run met timing at every
-corner, DRC, LVS and the IR drop, but failed on port buffers, unlisted
+corner, DRC and LVS, but failed on port buffers, unlisted
 crossings and its own set-up (runs/signoff_1). The flow now buffers every
 port; the open items stand in `signoff/pending`.
+
+**RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
+handshakes hold from any start state"), with 99.8% of lines and 99.3% of
+branches covered and 30 of 30 and 19 of 20 mutants caught. A later RTL
+change needs a reason from a report, a review or a failing test. CI runs
+coverage from the freeze on.
+
+The outline at freeze is a 223.56 x 149.04 um bounding box (3:2) with a
+111.78 x 74.52 um notch at the north-east corner, an L-shaped core of
+24,189 um2.
+
+![Routed layout](doc/bbrx_routed.png)
 
 ## Targets and results
 
@@ -40,7 +52,7 @@ check.
 | clk_core skew per mode (SS) | 80 ps | 35.9 ps | runs/signoff_1 |
 | Modes at every port register | 25 ps | 1.2 ps (first clock tree) | clock check on the first tree |
 | SLVT share | 32% | 8.7% | runs/signoff_1 |
-| Static IR drop per rail | 2% | 1.14% | runs/signoff_1 |
+| Static IR drop per rail, fed at the bumps | 2% | not measured yet (1.14% fed over whole M9 pins) | runs/signoff_1 |
 | Utilization over the L core | 53% | 50.9% placed | runs/placement_1 |
 | Size | about 50,000 cells | 54,420 synthesized (TAPS 16) | runs/taps_sizing |
 | DRC, LVS, router violations | none | 0, pass, 0 | runs/signoff_1 |
@@ -69,5 +81,6 @@ the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 - Test command (what CI runs): `make test`
 - Flow through detailed placement with timing reports: `make place`
 - Placed layout picture: `make picture`
+- Everything to GDS, the whole sign-off and the project's own checks: `make signoff`
 
 `build/` holds every output; it may be a link to a cache folder.

@@ -49,3 +49,12 @@ Runs
      - 0
      - 9,532 cells (63,338 placed)
      - signoff_1
+   * - route 2, port buffers, bump-fed drop
+     - GDS, layout, timing and decks
+     - +42.7 wlan, +262.4 cellular (SS, extracted)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 9,539 cells (63,129 placed)
+     - signoff_2

@@ -14,10 +14,12 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 ![Placed layout: L-shaped outline with the north-east quarter cut out, vector banks in the centre, matched filter under the notch](doc/bbrx_placed.png)
 
 **Status: not signed off.** The design is routed to GDS on one database in
-the three modes, and the first whole sign-off run met timing at every
-corner, DRC and LVS, but failed on port buffers, unlisted
-crossings and its own set-up (runs/signoff_1). The flow now buffers every
-port; the open items stand in `signoff/pending`.
+the three modes. The first whole sign-off run failed on port buffers,
+unlisted crossings and its own set-up (runs/signoff_1). After the fixes the
+layout, timing and deck groups pass on the routed database, with the drop
+fed at the bumps (runs/signoff_2), and structure, crossings and the planted
+faults pass in runs of their own. A whole run on one database is still to
+be made; the open items stand in `signoff/pending`.
 
 **RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
 handshakes hold from any start state"), with 99.8% of lines and 99.3% of
@@ -39,10 +41,10 @@ check.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, wlan at SS (909 ps) | slack >= 0 | +16.1 ps | runs/signoff_1 |
-| Setup, cellular at SS (1,302 ps) | slack >= 0 | +224.5 ps | runs/signoff_1 |
-| Setup, shift at SS (10 ns) | slack >= 0 | +655.9 ps | runs/signoff_1 |
-| Hold, every mode and corner | slack >= 0 | +9.3 ps (FF) | runs/signoff_1 |
+| Setup, wlan at SS (909 ps) | slack >= 0 | +42.7 ps | runs/signoff_2 |
+| Setup, cellular at SS (1,302 ps) | slack >= 0 | +262.4 ps | runs/signoff_2 |
+| Setup, shift at SS (10 ns) | slack >= 0 | +653.5 ps | runs/signoff_2 |
+| Hold, every mode and corner | slack >= 0 | +5.6 ps (FF) | runs/signoff_2 |
 | Vector operations per core cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Correlations per core cycle | 2.0 | 2.0 (WLAN and cellular) | bench `+test=workload`, `workload_cell` |
 | Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns | bench `+test=switch` |
@@ -52,10 +54,10 @@ check.
 | clk_core skew per mode (SS) | 80 ps | 35.9 ps | runs/signoff_1 |
 | Modes at every port register | 25 ps | 1.2 ps (first clock tree) | clock check on the first tree |
 | SLVT share | 32% | 8.7% | runs/signoff_1 |
-| Static IR drop per rail, fed at the bumps | 2% | not measured yet (1.14% fed over whole M9 pins) | runs/signoff_1 |
+| Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS | runs/signoff_2 |
 | Utilization over the L core | 53% | 50.9% placed | runs/placement_1 |
 | Size | about 50,000 cells | 54,420 synthesized (TAPS 16) | runs/taps_sizing |
-| DRC, LVS, router violations | none | 0, pass, 0 | runs/signoff_1 |
+| DRC, LVS, router violations | none | 0, pass, 0 | runs/signoff_2 |
 
 ## Layout of the repository
 

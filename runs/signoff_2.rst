@@ -46,5 +46,13 @@ the bank block (VSS, 11.9 mV)::
     drop/VDD  1.6534 % (at most 2), 11.6 mV at u_ingest.u_fifo.u_ram
     drop/VSS  1.6993 % (at most 2), 11.9 mV at clock_memory7419
 
+The flow's own stage reports on the final database (extracted wires, 5%
+late derate) give the clock figures: at SS pin to root 43.3 ps (wlan) and
+44.8 ps (cellular), tree 174 to 204 ps, insertion at most 249 ps, clk_core
+skew 29.7 ps, and the two modes within 1.6 ps at all 167 port registers
+(1.2 ps at TT, 1.0 ps at FF). SLVT is 8.3% of instances with no SLVT flop.
+A clean build from an empty build folder took 10 min 48 s to the final DEF
+and gave it the same sha256.
+
 Not run on this database: the gate-level simulation, coverage, mutants,
 crossings, faults and the record, so the design is not signed off.

@@ -50,10 +50,10 @@ check.
 | Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns | bench `+test=switch` |
 | Clock switch, clk_cl to clk_wl | 7.81 ns | 6.23 ns | bench `+test=switch` |
 | Shortest clk_core phase | 454.5 ps | asserted in every run | RTL assertion |
-| Insertion, either synthesizer pin (SS) | 350 ps | 253 ps (pin to root 43.5, tree 210) | runs/signoff_1 |
-| clk_core skew per mode (SS) | 80 ps | 35.9 ps | runs/signoff_1 |
-| Modes at every port register | 25 ps | 1.2 ps (first clock tree) | clock check on the first tree |
-| SLVT share | 32% | 8.7% | runs/signoff_1 |
+| Insertion, either synthesizer pin (SS) | 350 ps | 249 ps (pin to root 44.8, tree 204) | runs/signoff_2 |
+| clk_core skew per mode (SS) | 80 ps | 29.7 ps | runs/signoff_2 |
+| Modes at every port register | 25 ps | 1.6 ps at SS, 1.2 at TT, 1.0 at FF | runs/signoff_2 |
+| SLVT share | 32% | 8.3%, no SLVT flop | runs/signoff_2 |
 | Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS | runs/signoff_2 |
 | Utilization over the L core | 53% | 50.9% placed | runs/placement_1 |
 | Size | about 50,000 cells | 54,420 synthesized (TAPS 16) | runs/taps_sizing |

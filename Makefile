@@ -31,10 +31,10 @@ endef
 layout_stage = $(call stage,$(1),$(2) flow/$(3).tcl $(SETUP),$(call layout,flow/$(3).tcl,$(BUILD)/$(1).log))
 
 .PHONY: all synth floorplan global place picture cts repair global-route detail-route finish gds \
-  routed-picture power-sources ci ci-flow equivalence early check-floorplan reset-check \
+  routed-picture power-sources views ci ci-flow equivalence early check-floorplan reset-check \
   bench test clean
 
-all: place picture gds routed-picture power-sources
+all: place picture gds routed-picture power-sources views
 
 synth:
 	@mkdir -p $(BUILD)/synth
@@ -101,6 +101,21 @@ gds: finish
 	$(call stage,gds,$(BUILD)/11_final.def flow/gds.py,klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/11_final.def \
 	  -rd gds_file=$(BUILD)/bbrx.gds -rd top_cell=bbrx > $(BUILD)/gds.log 2>&1)
 	@tail -1 $(BUILD)/gds.log
+
+# HAND-OFF VIEWS
+# Abstract, netlists and parasitics of the final database, then a timing model of each mode at
+# each corner, one session apiece, and the constraints of each mode as the timer holds them.
+VIEWS := build/views
+views: gds
+	@mkdir -p $(VIEWS)
+	$(call stage,views_abstract,$(BUILD)/11_final.odb $(BUILD)/11_final.def flow/views.tcl flow/lef_outline.py $(SETUP), \
+	  VIEW=abstract VIEW_DIR=$(VIEWS) $(call layout,flow/views.tcl,$(VIEWS)/abstract.log) \
+	  && python3 flow/lef_outline.py $(BUILD)/11_final.def $(VIEWS)/bbrx_abstract.lef $(VIEWS)/bbrx.lef)
+	$(call stage,views_timing,$(VIEWS)/bbrx.spef flow/views.tcl $(MODE_SDC) $(SETUP), \
+	  $(foreach corner,$(CORNERS),$(foreach mode,$(MODES),VIEW=timing VIEW_DIR=$(VIEWS) MODE=$(mode) CORNER=$(corner) \
+	    $(call layout,flow/views.tcl,$(VIEWS)/timing_$(mode)_$(corner).log) &&)) true)
+	cp $(BUILD)/bbrx.gds $(VIEWS)/bbrx.gds
+	@ls $(VIEWS)/*.gds $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.v $(VIEWS)/*.spef $(VIEWS)/*.sdc
 
 # POWER SOURCES
 # The bumps on the M9 straps that feed the sign-off drop analysis.
@@ -193,7 +208,8 @@ scan-fault:
 
 # CLOCK TREE
 # Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
-# registers, in both functional modes, one corner a session.
+# registers, in both functional modes, one corner a session. CLOCK_PARASITICS is placement,
+# global_routing or, on a routed database, extracted.
 CHECK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_PARASITICS ?= placement
@@ -246,12 +262,14 @@ test:
 # SIGN-OFF
 # Every stage to GDS, the whole sign-off command, then the project's own checks on the final
 # database. The scan shift runs on the stitched netlist, whose chains the later stages keep.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff-full
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds power-sources routed-picture
-	signoff run signoff/bbrx.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/bbrx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-check
-	$(MAKE) --no-print-directory clock-check CHECK_DB=$(BUILD)/11_final.odb
+	$(MAKE) --no-print-directory clock-check CHECK_DB=$(BUILD)/11_final.odb CLOCK_PARASITICS=extracted
 	$(MAKE) --no-print-directory vt-check CHECK_DB=$(BUILD)/11_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/11_final.def
 	$(MAKE) --no-print-directory reset-check

@@ -50,10 +50,15 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 
-# The tree is routed on M5 and M6, so its wires are estimated there.
+# The tree is routed on M5 and M6, so before routing its wires are estimated there. A routed
+# database is extracted.
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M6
-estimate_parasitics -$parasitics
+if {$parasitics eq "extracted"} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -$parasitics
+}
 
 # SINKS
 # Every register and memory clock pin that the merge gate of the clock switch reaches.
@@ -175,6 +180,21 @@ foreach mode $modes {
   }
 }
 puts [format "mode match: worst %.1f ps (limit %.0f) at %s" $worst_match $mode_match_limit $worst_register]
+
+# The neighbours time the core ports against this mean latency, without derates.
+foreach mode $modes {
+  set total 0.0
+  set count 0
+  dict for {name pin} $port_registers {
+    if {[dict exists $arrivals $mode $name]} {
+      set total [expr {$total + [dict get $arrivals $mode $name]}]
+      incr count
+    }
+  }
+  if {$count} {
+    puts [format "port registers, %s: mean latency %.1f ps over %d" $mode [expr {$total / $count}] $count]
+  }
+}
 
 foreach failure $failures {
   puts "MISS: $failure"

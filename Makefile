@@ -260,15 +260,17 @@ test:
 	[ $$failed -eq 0 ]
 
 # SIGN-OFF
-# Every stage to GDS, the whole sign-off command, then the project's own checks on the final
-# database. The scan shift runs on the stitched netlist, whose chains the later stages keep.
+# Every stage to GDS and the hand-off views, the whole sign-off command, then the project's own
+# checks on the final database. The scan shift runs on the stitched netlist and again on the
+# final one, with the hold buffers that repair put into the chains.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds power-sources routed-picture
+signoff: gds power-sources routed-picture views
 	signoff run signoff/bbrx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(VIEWS)/bbrx.v SCAN_OUT=$(BUILD)/scan_final
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(BUILD)/11_final.odb CLOCK_PARASITICS=extracted
 	$(MAKE) --no-print-directory vt-check CHECK_DB=$(BUILD)/11_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/11_final.def

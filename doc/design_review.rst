@@ -14,7 +14,8 @@ They are settled in *BBRX interface*.
 The last column names the testbench run (by its ``+test=`` plusarg) or the
 flow run that covers each finding, with its result. Every testbench run
 passes on the RTL in the sign-off command's bench check, from a zero start,
-and in the simulator from random and all-ones starts. A later change to
+and in the simulator from random and all-ones starts, and on the synthesized and
+final netlists in the sign-off command's gatesim check. A later change to
 the architecture gets the same review.
 
 .. list-table::
@@ -127,7 +128,10 @@ the architecture gets the same review.
        (SLVT clock buffers only, M5 and M6 with a non-default rule) and
        30 ps for derates.
      - first clock-tree run with the insertion, skew and mode-match script,
-       SLVT share script (first clock tree: insertion at most 276.7 ps at SS, pin to root 42.2 ps, tree 222.5 ps, skew 26.6 ps, modes within 1.2 ps at every port register; SLVT 8.3%)
+       SLVT share script (first clock tree: insertion at most 276.7 ps at
+       SS; final database, third pass: insertion at most 248.7 ps at SS,
+       pin to root 42.6 ps, tree 194.3 ps, skew 28.2 ps, modes within
+       1.5 ps at every port register, SLVT 8.3%)
    * - B2
      - The stage budget of 820 ps counted the registers as logic. With the
        scan flop's clock-to-output and setup and the derates it is about
@@ -136,7 +140,9 @@ the architecture gets the same review.
      - high
      - Budget restated. The multiplier takes two stages ahead of the
        single-cycle accumulate.
-     - placed timing at SS (first placement: WNS +28.5 ps in wlan, +312 ps in cellular)
+     - placed timing at SS (first placement: WNS +28.5 ps in wlan, +312 ps
+       in cellular; routed and extracted, third pass: +42.7 ps and
+       +262.4 ps)
    * - B3
      - The south-east quarter was given 24,300 cells and the FIFO, 61% local
        utilization for the most wire-dense logic. Macro area came from
@@ -148,7 +154,8 @@ the architecture gets the same review.
        beside the memory. Region areas are stated, and the outline uses the
        LEF areas and the taps.
      - floorplan check script in CI, first placement's density map
-       (passes in CI; first placement at 50.9% over the L core)
+       (passes in CI; first placement at 50.9% over the L core, final
+       database 52.5%)
    * - B4
      - Fed over the whole M9 pins, the drop reads under 1% and proves
        nothing. Fed at one bump-sized point at about 1.5 W/mm², it reads
@@ -158,7 +165,7 @@ the architecture gets the same review.
        50 um grid. The 2% is not shared with a parent level, because the
        block is flat and holds the whole path from bump to cell.
      - sign-off's ir check with the stated ``power.sources`` (1.65% VDD,
-       1.70% VSS, second pass)
+       1.70% VSS, in the whole sign-off run of the third pass)
    * - P1
      - A 65-chip cellular code peaks in several passes, pass p 4p samples
        after pass 0. Counting the store delay from the peak's sample index

@@ -4,9 +4,8 @@ BBRX integration notes
 BBRX is the spread-spectrum receiver baseband of the combo modem, delivered as
 one flat hard block on ASAP7. There is one instance per chip. Its outline is
 an L with a 3:2 bounding box and the north-east quarter cut out for the front
-end's decimator, next to the radio. The first estimate is about 217 x 145 um
-with a notch of about 108 x 72 um, and the outline is fixed from the first
-synthesis. Port and register behaviour is specified in *BBRX interface*, and
+end's decimator, next to the radio. The bounding box is 223.56 x 149.04 um
+and the notch 111.78 x 74.52 um, fixed at the RTL freeze. Port and register behaviour is specified in *BBRX interface*, and
 the design in *BBRX specification*.
 
 Clocks
@@ -61,8 +60,30 @@ every port register. A single latency therefore serves both modes, and the
 sequencer and the channel decoder can time these ports against it. Their own
 clocks from the same synthesizer pins should be balanced to that latency.
 
-The figure itself comes from the first clock-tree run. It will be carried in
-the block's Liberty view, and this note will give it then.
+The mean latency at the 167 port registers, from the synthesizer pin and
+without derates, is given below for the final database with extracted
+parasitics (clock check of ``make signoff``). The timing models carry the
+full tree delay at each clock pin as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``wlan`` (from ``clk_wl``)
+     - ``cellular`` (from ``clk_cl``)
+     - Largest difference at one register
+   * - SS
+     - 220.8 ps
+     - 222.3 ps
+     - 1.5 ps
+   * - TT
+     - 169.1 ps
+     - 170.2 ps
+     - 1.1 ps
+   * - FF
+     - 141.6 ps
+     - 142.6 ps
+     - 1.0 ps
 
 Port timing
 -----------
@@ -223,34 +244,75 @@ shifted at up to 100 MHz by ``scan_clk`` with ``test_mode`` and ``scan_en``
 high. With ``test_mode`` high, ``scan_clk`` drives ``clk_core`` and the
 ``hclk`` and ``clk_smp`` trees inside the block. Each chain lies in one clock
 domain. In functional operation ``scan_clk``, ``test_mode``, ``scan_en`` and
-``scan_in`` must be held low. The chain lengths come from scan insertion and
-will be given here.
+``scan_in`` must be held low. The chains are stitched by location after the
+first placement, and their lengths are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0 to 6, 9 to 15
+     - ``clk_core``
+     - 763 or 764
+   * - 7
+     - ``hclk``
+     - 570
+   * - 8
+     - ``clk_smp``
+     - 40
+
+The kit's scan flops have only an inverted output, so a chain inverts at
+every flop, and a bit leaves a chain of odd length inverted. The clock switch and the reset synchronizers
+are not scanned.
 
 Hand-off views
 --------------
 
-The hand-off views come from make targets of the project's Makefile, built
-from a clean checkout. The names of those targets are still to be fixed.
+``make views`` builds the views from a clean checkout into ``build/views``,
+from the same final database as the sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed layout with the macros merged
+     - ``bbrx.gds``
+     - the routed layout with the kit's cells merged; the memories stay
+       black boxes
    * - LEF
-     - outline, pins and obstructions
+     - ``bbrx.lef``
+     - outline, pins (signal pins on M4 and M5, VDD and VSS on the M9
+       straps) and obstructions over the L-shaped outline, leaving the notch
+       free
    * - Liberty
-     - timing model of the block, with the clock latency above
+     - ``bbrx_MODE_CORNER.lib``
+     - timing model in each mode (``wlan``, ``cellular``, ``shift``) at each
+       corner (``slow``, ``typical``, ``fast``), each written with one corner
+       loaded
    * - netlist
-     - the final Verilog netlist
+     - ``bbrx.v``, ``bbrx_physical.v``
+     - the final netlist without fill and tap cells, and the full one with
+       supply connections for LVS
    * - SPEF
-     - extracted parasitics of the final layout
+     - ``bbrx.spef``
+     - parasitics of the final layout, extracted with the platform's rules
    * - SDC
-     - one file per mode (``wlan``, ``cellular``, ``shift``), with a written
-       reason for every exception
+     - ``bbrx_MODE.sdc``
+     - the constraints of each mode as the timer holds them, with clocks
+       propagated; the sources, with a written reason for every exception,
+       are in ``constraints/``
+
+The obstructions of the raw abstract cover the whole bounding box, notch
+included, so the build cuts them to the L-shaped outline. The timing models
+leave out the path exceptions that use ``-through`` or ``-to``, which makes
+them tighter than sign-off on those paths (the crossings bounded by
+``set_max_delay``). The memories' timing is typical only at every corner, so
+figures that rest on it are estimates.
 
 The clock switch simulation results come from the testbench's switch runs
-(``+test=switch`` and ``+test=switch_stress``) and are handed over with the
-views.
+(``+test=switch`` and ``+test=switch_stress``) in the sign-off command's bench
+check, which prints the switch times and asserts the shortest phase.

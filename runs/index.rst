@@ -58,3 +58,12 @@ Runs
      - 0
      - 9,539 cells (63,129 placed)
      - signoff_2
+   * - route 2, whole sign-off on one database
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +42.7 wlan, +262.4 cellular, +653.5 shift (SS, extracted)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 9,539 cells (63,129 placed), 52.5% of L core
+     - signoff_3

@@ -13,13 +13,12 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 
 ![Placed layout: L-shaped outline with the north-east quarter cut out, vector banks in the centre, matched filter under the notch](doc/bbrx_placed.png)
 
-**Status: not signed off.** The design is routed to GDS on one database in
-the three modes. The first whole sign-off run failed on port buffers,
-unlisted crossings and its own set-up (runs/signoff_1). After the fixes the
-layout, timing and deck groups pass on the routed database, with the drop
-fed at the bumps (runs/signoff_2), and structure, crossings and the planted
-faults pass in runs of their own. A whole run on one database is still to
-be made; the open items stand in `signoff/pending`.
+**Status: signed off.** `make signoff` on one routed database gave
+`SIGNOFF PASS` in the modes `wlan`, `cellular` and `shift` at every corner,
+and the project's own checks (scan shift, clock tree, SLVT share, floorplan,
+four-state reset) passed on the same database (runs/signoff_3). The
+memories' timing and power views are typical only, so the figures that rest
+on them are estimates. What that run left unchecked is listed in its record.
 
 **RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
 handshakes hold from any start state"), with 99.8% of lines and 99.3% of
@@ -35,29 +34,32 @@ The outline at freeze is a 223.56 x 149.04 um bounding box (3:2) with a
 
 ## Targets and results
 
-Figures from the whole sign-off run are marked with the run record that
-holds them; the testbench figures come from the sign-off command's bench
-check.
+Every figure comes from the whole sign-off run of runs/signoff_3 or from the
+project's checks that `make signoff` ran after it on the same database. The
+testbench figures come from the sign-off command's bench check in that run.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, wlan at SS (909 ps) | slack >= 0 | +42.7 ps | runs/signoff_2 |
-| Setup, cellular at SS (1,302 ps) | slack >= 0 | +262.4 ps | runs/signoff_2 |
-| Setup, shift at SS (10 ns) | slack >= 0 | +653.5 ps | runs/signoff_2 |
-| Hold, every mode and corner | slack >= 0 | +5.6 ps (FF) | runs/signoff_2 |
+| Setup, wlan at SS (909 ps) | slack >= 0 | +42.7 ps | runs/signoff_3 |
+| Setup, cellular at SS (1,302 ps) | slack >= 0 | +262.4 ps | runs/signoff_3 |
+| Setup, shift at SS (10 ns) | slack >= 0 | +653.5 ps | runs/signoff_3 |
+| Hold, every mode and corner | slack >= 0 | +5.6 ps (FF) | runs/signoff_3 |
 | Vector operations per core cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Correlations per core cycle | 2.0 | 2.0 (WLAN and cellular) | bench `+test=workload`, `workload_cell` |
 | Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns | bench `+test=switch` |
 | Clock switch, clk_cl to clk_wl | 7.81 ns | 6.23 ns | bench `+test=switch` |
 | Shortest clk_core phase | 454.5 ps | asserted in every run | RTL assertion |
-| Insertion, either synthesizer pin (SS) | 350 ps | 249 ps (pin to root 44.8, tree 204) | runs/signoff_2 |
-| clk_core skew per mode (SS) | 80 ps | 29.7 ps | runs/signoff_2 |
-| Modes at every port register | 25 ps | 1.6 ps at SS, 1.2 at TT, 1.0 at FF | runs/signoff_2 |
-| SLVT share | 32% | 8.3%, no SLVT flop | runs/signoff_2 |
-| Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS | runs/signoff_2 |
-| Utilization over the L core | 53% | 50.9% placed | runs/placement_1 |
+| Scan shift, 16 chains | every chain | 11,303 flops, 0 wrong bits, final netlist | runs/signoff_3 |
+| Gate-level runs | every run | 11 runs, synthesized and final netlists | runs/signoff_3 |
+| Coverage, lines and branches | 90% | 100%, 100% | runs/signoff_3 |
+| Insertion, either synthesizer pin (SS) | 350 ps | 248.7 ps (pin to root 42.6, tree 194.3) | runs/signoff_3 |
+| clk_core skew per mode (SS) | 80 ps | 28.2 ps | runs/signoff_3 |
+| Modes at every port register | 25 ps | 1.5 ps at SS, 1.1 at TT, 1.0 at FF | runs/signoff_3 |
+| SLVT share | 32% | 8.3%, no SLVT flop | runs/signoff_3 |
+| Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS (estimate) | runs/signoff_3 |
+| Utilization over the L core | 53% | 52.5% final (50.9% placed) | runs/signoff_3 |
 | Size | about 50,000 cells | 54,420 synthesized (TAPS 16) | runs/taps_sizing |
-| DRC, LVS, router violations | none | 0, pass, 0 | runs/signoff_2 |
+| DRC, LVS, router violations | none | 0, pass, 0 | runs/signoff_3 |
 
 ## Layout of the repository
 
@@ -83,6 +85,9 @@ the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 - Test command (what CI runs): `make test`
 - Flow through detailed placement with timing reports: `make place`
 - Placed layout picture: `make picture`
-- Everything to GDS, the whole sign-off and the project's own checks: `make signoff`
+- Hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per
+  mode) in `build/views`: `make views`
+- Everything to GDS, the views, the whole sign-off and the project's own checks:
+  `make signoff` (about 50 min; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`)
 
 `build/` holds every output; it may be a link to a cache folder.

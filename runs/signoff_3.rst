@@ -27,6 +27,12 @@ committed ``runs/signoff.csv``, emptied the pending list and ran
     PASS  record       1 of 1 items passed
     SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
+We then ran ``make signoff`` once more from a clean clone of the commit
+that records this pass, with an empty build folder. It rebuilt every stage
+from synthesis to GDS and the hand-off views (about 12 min of stages), gave
+the same final DEF byte for byte, and again ended in ``SIGNOFF PASS bbrx: 30
+passed``, with every own check passing, in 41 min 30 s in all.
+
 The four checks that do not apply are frozen (no ECO yet), antenna (the kit
 has no antenna rules), rebuilt (no view is committed) and levels (the block
 is flat).

@@ -16,7 +16,9 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 **Status: signed off.** `make signoff` on one routed database gave
 `SIGNOFF PASS` in the modes `wlan`, `cellular` and `shift` at every corner,
 and the project's own checks (scan shift, clock tree, SLVT share, floorplan,
-four-state reset) passed on the same database (runs/signoff_3). The
+four-state reset) passed on the same database (runs/signoff_3). The run
+was repeated from a clean clone, which rebuilt the same final layout byte
+for byte. The
 memories' timing and power views are typical only, so the figures that rest
 on them are estimates. What that run left unchecked is listed in its record.
 
@@ -44,6 +46,7 @@ testbench figures come from the sign-off command's bench check in that run.
 | Setup, cellular at SS (1,302 ps) | slack >= 0 | +262.4 ps | runs/signoff_3 |
 | Setup, shift at SS (10 ns) | slack >= 0 | +653.5 ps | runs/signoff_3 |
 | Hold, every mode and corner | slack >= 0 | +5.6 ps (FF) | runs/signoff_3 |
+| Port budgets, uncertainty 3% setup and 10 ps hold | as specified per port and mode | in every mode's constraints; setup and hold above are met with them | runs/signoff_3 |
 | Vector operations per core cycle | 1.0 | 1.0 | bench `+test=workload` |
 | Correlations per core cycle | 2.0 | 2.0 (WLAN and cellular) | bench `+test=workload`, `workload_cell` |
 | Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns | bench `+test=switch` |
@@ -88,6 +91,7 @@ the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 - Hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per
   mode) in `build/views`: `make views`
 - Everything to GDS, the views, the whole sign-off and the project's own checks:
-  `make signoff` (about 50 min; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`)
+  `make signoff` (about 42 min from a clean clone; `SIGNOFF_FLAGS=--record` renews
+  `runs/signoff.csv`)
 
 `build/` holds every output; it may be a link to a cache folder.

@@ -129,8 +129,11 @@ What was not checked
   simulation: 552 of 34,599 compare points (dwell sums in the correlators)
   are backed by 64 random runs of 20,000 cycles, not by a proof. Against
   the synthesized netlist every point is proved.
-- The DRC deck ran on 69 of the die's 345 windows, and 50,780 markers in
-  16 rules that stock blocks also break were not judged.
+- The DRC deck runs on a draw of 69 of the die's 345 windows of 10 um. Two
+  more draws (``--only drc --seed 2`` and ``--seed 3``, 16 and 17 min) also
+  passed. We did not count how far the three draws overlap, so part of the
+  die may still be unchecked. In each draw about 50,000 markers lay in 16
+  rules that stock blocks also break, and these were not judged.
 - Both memories have typical timing and power views only, so their timing
   at SS and FF, the power and the drop are estimates.
 - The power comes from a run without cell delays, so glitch power is left

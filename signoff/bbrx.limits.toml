@@ -97,9 +97,24 @@ figure = "bench_correlations_per_cycle"
 min = 2.0
 
 [[goal]]
+figure = "bench_vector_ops_per_cycle_cell"
+min = 1.0
+
+[[goal]]
+figure = "bench_correlations_per_cycle_cell"
+min = 2.0
+
+[[goal]]
 figure = "bench_switch_wl_to_cl_ns"
 max = 7.812
 
 [[goal]]
 figure = "bench_switch_cl_to_wl_ns"
 max = 7.812
+
+# OUTLINE
+# Frozen at the RTL freeze: a 223.56 x 149.04 um bounding box (3:2) with the north-east quarter
+# notch, sized for 53% utilization over the L core.
+[[goal]]
+figure = "die_area_um2"
+max = 33320

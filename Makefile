@@ -204,7 +204,7 @@ scan-check:
 # A copy of SCAN_NETLIST with one chain cut (FAULT=cut) or two chains crossed (FAULT=cross), in
 # $(BUILD)/fault_scan_KIND.v.
 scan-fault:
-	tclsh tests/faults/break_chain.tcl $(FAULT) $(SCAN_NETLIST) $(BUILD)/fault_scan_$(FAULT).v
+	tclsh tests/cases/break_chain.tcl $(FAULT) $(SCAN_NETLIST) $(BUILD)/fault_scan_$(FAULT).v
 
 # CLOCK TREE
 # Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
@@ -230,7 +230,7 @@ clock-check:
 # branch ahead of the merge gate (FAULT=branch), in $(BUILD)/fault_clock_KIND.odb.
 clock-fault:
 	FAULT=$(FAULT) GOOD_DB=$(CHECK_DB) BAD_DB=$(BUILD)/fault_clock_$(FAULT).odb \
-	  $(call check_database,tests/faults/delay_clock.tcl)
+	  $(call check_database,tests/cases/delay_clock.tcl)
 
 # SLVT SHARE
 vt-check:
@@ -240,7 +240,7 @@ vt-check:
 # scan flop (FAULT=flop), in $(BUILD)/fault_vt_KIND.odb.
 vt-fault:
 	FAULT=$(FAULT) GOOD_DB=$(CHECK_DB) BAD_DB=$(BUILD)/fault_vt_$(FAULT).odb \
-	  $(call check_database,tests/faults/swap_slvt.tcl)
+	  $(call check_database,tests/cases/swap_slvt.tcl)
 
 # SIGN-OFF OF THE SOURCES
 # Lock, design description, the testbench, its mutants and, since the RTL freeze, coverage.

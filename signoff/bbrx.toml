@@ -51,20 +51,20 @@ workload = "test=workload"
 [[fault]]
 name = "turned_bank"
 needs = ["build/flow/5_stitched.def"]
-build = "tclsh tests/faults/turn_macro.tcl build/flow/5_stitched.def build/flow/5_stitched.def"
+build = "tclsh tests/cases/turn_macro.tcl build/flow/5_stitched.def build/flow/5_stitched.def"
 command = "make check-floorplan"
 says = "not N or FN"
 
 [[fault]]
 name = "moved_pin"
 needs = ["build/flow/5_stitched.def"]
-build = "tclsh tests/faults/move_pin.tcl build/flow/5_stitched.def build/flow/5_stitched.def"
+build = "tclsh tests/cases/move_pin.tcl build/flow/5_stitched.def build/flow/5_stitched.def"
 command = "make check-floorplan"
 says = "not the west edge"
 
 [[fault]]
 name = "symbol_queue_without_reset"
-patch = "tests/faults/symout_no_reset.patch"
+patch = "tests/cases/symout_no_reset.patch"
 command = "make reset-check"
 says = "RESET FAIL"
 

@@ -88,6 +88,11 @@ synthesis gave 56,487 cells at 24 and 52,606 at 16, so ``TAPS`` is 16 (see
 the run record on sizing). The cell counts below are the plan's estimates
 for ``TAPS`` = 24; the measured ones are in that record.
 
+The requirements state the sustained rate as two 24-tap complex correlations
+per core cycle. With ``TAPS`` = 16 each correlation is 16 taps long, so the
+block sustains two 16-tap correlations (32 complex taps) per core cycle. The
+24-tap rate needs ``TAPS`` = 24, which synthesized to 56,487 cells.
+
 .. list-table::
    :header-rows: 1
 

@@ -32,6 +32,11 @@ set mode $::env(MODE)
 set corner [lindex $corners 0]
 read_spef $views/bbrx.spef
 set ::clock_tree_built 1
+
+# The parent drives the ports with its own cells, so the models and the exported constraints
+# carry no driving cell. A driving cell on a clock port could otherwise enter every arc.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
 read_checked_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name bbrx_${mode}_$corner -cell_name bbrx $views/bbrx_${mode}_$corner.lib

@@ -24,6 +24,26 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in \
   && (cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1) \
   || (tail -20 $(1)/eqcheck.log $(1)/ref.log; false)
 
+# $(call equivalence_final,FOLDER,STITCHED,FINAL,NAME): two netlists of the layout, register by
+# register, with scan_en free and the scan outputs compared. Exit 2 (no answer) fails like a
+# difference.
+equivalence_final = rm -rf $(1) && mkdir -p $(1)/in \
+  && cp $(2) $(1)/in/stitched.v && cp $(3) $(1)/in/final.v \
+  && sed -e "s|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),\"$(lib)\",)|; s|,]|]|" tools/equivalence_final.yaml > $(1)/job.yaml \
+  && (cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1) \
+  || ($(call equivalence_result,$(1),$(4)) || tail -5 $(1)/eqcheck.log; false)
+
+# $(call equivalence_result,FOLDER,NAME): one line on the last run, from its report.
+equivalence_result = python3 -c 'import json, sys; \
+  report = json.load(open(sys.argv[1] + "/report.json")); \
+  comparison = report["comparison"]; \
+  points = comparison["compare_points_comparable"]; \
+  found = ("at least %d" if comparison["differences_truncated"] else "%d") % comparison["differences_found"]; \
+  passed = "%s: %d of %d compare points proved in %.0f s" % (sys.argv[2], points, points, report["resources"]["wall_s"]); \
+  failed = "%s: FAIL, %s (exit %d): %s" % (sys.argv[2], report["verdict"], report["exit_code"], report["why"]); \
+  failed += "; %s of %d compare points differ" % (found, points) if comparison["differences_found"] else ""; \
+  print(passed if report["exit_code"] == 0 else failed)' $(1) $(2)
+
 # CHECKS
 # $(call check,SCRIPT): a check of the project's, in OpenROAD's commands, printing its report.
 check = laypnr -threads 8 -no_splash -exit $(1)
@@ -33,6 +53,10 @@ check = laypnr -threads 8 -no_splash -exit $(1)
 # $error or a failed assertion.
 simulate = poppy sim -f $(1) --top $(2) > $(3) 2>&1
 
+# $(call simulate_run,FILELIST,TOP,PLUSARGS,LOG): one run of a testbench in four states, chosen by
+# its plusargs; it fails on $error or a failed assertion.
+simulate_run = poppy sim --threads 4 -f $(1) --top $(2) $(3) > $(4) 2>&1
+
 # $(call simulate_netlist,FILELIST,TOP,LOG): a gate-level netlist with the cells' timing left
 # out, from an unknown start; it fails on $error.
 simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps --threads 4 -f $(1) --top $(2) > $(3) 2>&1
@@ -40,3 +64,21 @@ simulate_netlist = poppy sim -nospecify --timescale 1ns/1ps --threads 4 -f $(1) 
 # $(call check_database,SCRIPT): a check of the project's, or the builder of one of its faults,
 # that reads a database itself, in OpenROAD's commands.
 check_database = laypnr -threads 4 -no_splash -exit $(1)
+
+# SWITCH WITH LAYOUT DELAYS
+# $(call write_delays,SCRIPT,LOG): a script in OpenROAD's commands that writes the delays of a
+# database, on four threads.
+write_delays = laypnr -threads 4 -no_splash -exit -log $(2) $(1) > /dev/null
+
+# $(call simulate_delays,FILELIST,TOPS,LOG,SCOPE,SDF,VALUES,CHECKS): a gate-level netlist under
+# SCOPE with the min or max VALUES of an SDF file, from a random start of its flops. Timing
+# checks go to CHECKS and leave the flops alone.
+simulate_delays = poppy sim -initreg random:1 --timescale 1ns/1ps --threads 4 -sdf $(6):$(4)=$(5) \
+  -tchk_report $(7) -f $(1) $(addprefix --top ,$(2)) > $(3) 2>&1
+
+# $(call delays_annotated,LOG): the simulator's count of the SDF entries that it matched and applied.
+delays_annotated = grep -h "^\[sdf\]" $(1)
+
+# $(call delays_missed,CHECKS,FROM,SKIP): the number of timing checks missed at FROM ps or later,
+# on instances whose names do not match SKIP.
+delays_missed = awk -F'\t' 'NR > 1 && $$1 >= $(2) && $$2 !~ /$(3)/' $(1) | wc -l

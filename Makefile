@@ -149,6 +149,24 @@ equivalence: global
 	$(call stage,equivalence,$(RTL) $(BUILD)/5_stitched.functional.v tools/equivalence.yaml, \
 	  $(call equivalence,$(BUILD)/equivalence,$(BUILD)/5_stitched.functional.v,$(BUILD)/synth/stages))
 
+# FINAL NETLIST EQUIVALENCE
+# The final netlist of the hand-off views against the stitched one, register by register. The
+# chains are the same in both, so scan_en is left free and the scan outputs are compared, which
+# also covers the hold buffers that repair puts into the chains. With the equivalence stage
+# above, this carries the proof from the RTL to the final netlist. It builds nothing: make views
+# writes FINAL_NETLIST.
+STITCHED_NETLIST ?= $(BUILD)/5_stitched.v
+FINAL_NETLIST ?= $(VIEWS)/bbrx.v
+
+.PHONY: equivalence-final
+equivalence-final:
+	@for input in $(STITCHED_NETLIST) $(FINAL_NETLIST); do \
+	  test -f $$input || { echo "equivalence-final: no $$input"; exit 1; }; \
+	done
+	$(call stage,equivalence_final,$(STITCHED_NETLIST) $(FINAL_NETLIST) tools/equivalence_final.yaml, \
+	  $(call equivalence_final,$(BUILD)/equivalence_final,$(STITCHED_NETLIST),$(FINAL_NETLIST),equivalence-final))
+	@$(call equivalence_result,$(BUILD)/equivalence_final,equivalence-final)
+
 early: global
 	signoff run signoff/bbrx.toml --early $(BUILD)/5_stitched.def
 
@@ -170,6 +188,32 @@ reset-check:
 	@$(call simulate,$(BUILD)/reset/files.f,bbrx_reset_tb,$(BUILD)/reset/reset.log) \
 	  || { grep -m5 "RESET FAIL\|rror" $(BUILD)/reset/reset.log; false; }
 	@grep "^RESET PASS" $(BUILD)/reset/reset.log
+
+# BENCH RUN
+# One run of the testbench in four-state simulation, named by TEST (TEST=switch runs +test=switch).
+# It fails on an error, a failed assertion or a last line other than BENCH PASS.
+TEST ?= switch
+BENCH_OUT ?= build/bench
+.PHONY: bench-run
+bench-run:
+	@mkdir -p $(BENCH_OUT)
+	@$(call simulate_run,tb/bbrx_tb.f,bbrx_tb,+test=$(TEST),$(BENCH_OUT)/$(TEST).log) \
+	  || { grep -m5 "ERROR\|BENCH FAIL" $(BENCH_OUT)/$(TEST).log; false; }
+	@tail -1 $(BENCH_OUT)/$(TEST).log | grep "^BENCH PASS"
+
+# Every run of the sign-off bench in four-state simulation, with the quiet port checker that the
+# sign-off bench can't carry, since it binds into the switch.
+BENCH_TESTS = $(shell python3 -c 'import json; print(*(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+.PHONY: bench-runs
+bench-runs:
+	@test -n "$(BENCH_TESTS)" || { echo "bench-runs: no runs in design.json"; exit 1; }
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(MAKE) --no-print-directory bench-run TEST=$$test > /dev/null || { echo "bench-runs: $$test FAIL"; failed=1; }; \
+	done; \
+	grep -h "^FIGURE switch_\|^FIGURE .*phase" $(addprefix $(BENCH_OUT)/,$(addsuffix .log,$(BENCH_TESTS))) || true; \
+	echo "bench-runs: $(words $(BENCH_TESTS)) runs, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # SCAN SHIFT
 # Every chain of a stitched or routed netlist shifts in four-state simulation, against the
@@ -206,6 +250,61 @@ scan-check:
 scan-fault:
 	tclsh tests/cases/break_chain.tcl $(FAULT) $(SCAN_NETLIST) $(BUILD)/fault_scan_$(FAULT).v
 
+# SWITCH WITH LAYOUT DELAYS
+# The testbench's switch test on the final netlist with the final layout's delays, the late ones
+# at SS and the early ones at FF. The probe in tests/switch measures the clk_core phases at the
+# merge gate and at the clock pins of the op_ready and sym_valid registers, and checks the ports
+# around each switch against the clock edges at those registers. The testbench credits a port
+# edge to a clock edge at the same instant and wants sym_valid to rise after op_ready in time,
+# which holds at zero delay only, so those of its errors are left to the probe. Any other error
+# fails the run, as does a timing check missed after power-on outside a synchronizer's first
+# stage.
+SWITCH_OUT ?= build/switch
+SWITCH_RUN ?= $(SWITCH_OUT)
+SWITCH_CORNERS ?= slow fast
+SWITCH_DB := $(BUILD)/11_final.odb
+SWITCH_NETLIST ?= $(VIEWS)/bbrx.v
+SWITCH_BENCH = rtl/bbrx_pkg.sv $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+SWITCH_ZERO_DELAY := on a clock edge of source -1\|sym_valid rose inside a switch gap
+
+.PHONY: switch-delays switch-fault
+
+# The stage keeps its hash with the outputs, away from the flow's own.
+switch-delays: BUILD = $(SWITCH_OUT)
+switch-delays:
+	$(call stage,switch_sdf,$(SWITCH_DB) $(VIEWS)/bbrx.spef flow/sdf.tcl flow/setup.tcl flow/cells.tcl, \
+	  $(foreach corner,$(SWITCH_CORNERS),CORNER=$(corner) DATABASE=$(SWITCH_DB) SPEF=$(VIEWS)/bbrx.spef \
+	    SDF_FILE=$(SWITCH_OUT)/bbrx_$(corner).sdf $(call write_delays,flow/sdf.tcl,$(SWITCH_OUT)/sdf_$(corner).log) &&) true)
+	@grep -h "^sdf" $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_OUT)/sdf_$(corner).log)
+	@rm -rf $(SWITCH_OUT)/cells && tclsh tests/switch/cells.tcl $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_OUT)/cells
+	@{ echo $(SWITCH_NETLIST); ls $(SWITCH_OUT)/cells/*.v; echo sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv; \
+	  printf '%s\n' $(SWITCH_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch +period_ns=0.909; } > $(SWITCH_OUT)/files.f
+	@failed=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  values=$$([ $$corner = fast ] && echo min || echo max); \
+	  log=$(SWITCH_RUN)/switch_$$corner.log; \
+	  checks=$(SWITCH_RUN)/checks_$$corner.txt; \
+	  sdf=$(SWITCH_RUN)/bbrx_$$corner.sdf; \
+	  start=$$(date +%s); \
+	  $(call simulate_delays,$(SWITCH_OUT)/files.f,bbrx_tb bbrx_switch_probe,$$log,bbrx_tb.dut,$$sdf,$$values,$$checks) \
+	    || failed=1; \
+	  echo "switch at $$corner, $$values delays, $$(( $$(date +%s) - start )) s"; \
+	  $(call delays_annotated,$$log) || failed=1; \
+	  grep -h "^FIGURE switch_.*_ns \|^checks \|^DELAYS" $$log || failed=1; \
+	  left=$$(grep " ERROR " $$log | grep -v "DELAYS ERROR" | grep -c "$(SWITCH_ZERO_DELAY)" || true); \
+	  counted=$$(grep " ERROR " $$log | grep -v "DELAYS ERROR" | grep -vc "$(SWITCH_ZERO_DELAY)" || true); \
+	  late=$$($(call delays_missed,$$checks,100000,stage1)); \
+	  echo "switch at $$corner: $$counted testbench errors, $$left left to the probe, $$late timing checks missed after power-on"; \
+	  grep -q "^DELAYS PASS" $$log && grep -q "^checks .* end at" $$log && [ $$counted -eq 0 ] && [ $$late -eq 0 ] \
+	    || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# A copy of the SS delays with the WLAN clock gate's enable 4 ns late, in $(SWITCH_OUT)/fault,
+# which make switch-delays SWITCH_CORNERS=slow SWITCH_RUN=$(SWITCH_OUT)/fault refuses.
+switch-fault:
+	tclsh tests/cases/delay_enable.tcl $(SWITCH_OUT)/bbrx_slow.sdf $(SWITCH_OUT)/fault/bbrx_slow.sdf
+
 # CLOCK TREE
 # Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
 # registers, in both functional modes, one corner a session. CLOCK_PARASITICS is placement,
@@ -232,6 +331,23 @@ clock-fault:
 	FAULT=$(FAULT) GOOD_DB=$(CHECK_DB) BAD_DB=$(BUILD)/fault_clock_$(FAULT).odb \
 	  $(call check_database,tests/cases/delay_clock.tcl)
 
+# WORST PATHS AND PORT SLACK
+# The final database in every sign-off mode at every corner, one session each, then a session
+# with the flow constraints, which time the switch's scan clock gate that case analysis holds in
+# every sign-off mode. The flow session of a corner reads what its modes found at the gates.
+PATHS_REPORTS = $(foreach corner,$(CORNERS),$(foreach mode,$(MODES) flow,$(BUILD)/paths_$(mode)_$(corner).rpt))
+
+.PHONY: paths
+paths:
+	@test -f $(BUILD)/11_final.odb || { echo "paths: no $(BUILD)/11_final.odb"; exit 1; }
+	$(call stage,paths,$(BUILD)/11_final.odb flow/report_paths.tcl $(MODE_SDC) $(SETUP), \
+	  rm -f $(BUILD)/paths_*.rpt $(BUILD)/paths_*.gates; failed=0; \
+	  $(foreach corner,$(CORNERS),$(foreach mode,$(MODES) flow,MODE=$(mode) CORNER=$(corner) \
+	    $(call check_database,flow/report_paths.tcl) > $(BUILD)/paths_$(mode)_$(corner).log 2>&1 || failed=1;)) \
+	  [ $$failed -eq 0 ] || { for report in $(PATHS_REPORTS); do [ ! -f $$report ] || cat $$report; done; \
+	    grep -h "^Error\|^paths:" $(BUILD)/paths_*.log || true; false; })
+	@cat $(PATHS_REPORTS)
+
 # SLVT SHARE
 vt-check:
 	CHECK_DB=$(CHECK_DB) $(call check_database,flow/check_vt.tcl)
@@ -249,7 +365,7 @@ bench:
 
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
-TEST_STEPS := bench ci-flow equivalence early check-floorplan reset-check
+TEST_STEPS := bench bench-runs ci-flow equivalence early check-floorplan reset-check
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
@@ -261,20 +377,27 @@ test:
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, the whole sign-off command, then the project's own
-# checks on the final database. The scan shift runs on the stitched netlist and again on the
-# final one, with the hold buffers that repair put into the chains.
+# checks on the final database. The switch runs with the layout's delays first, because a
+# planted fault of the sign-off command reads its delay file. The two proofs carry the
+# equivalence from the RTL through the stitched netlist to the final one. The scan shift runs on
+# the stitched netlist and again on the final one, with the hold buffers that repair put into
+# the chains.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds power-sources routed-picture views
+signoff: gds power-sources routed-picture views equivalence
+	$(MAKE) --no-print-directory switch-delays
 	signoff run signoff/bbrx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory equivalence-final
+	$(MAKE) --no-print-directory paths
 	$(MAKE) --no-print-directory scan-check
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(VIEWS)/bbrx.v SCAN_OUT=$(BUILD)/scan_final
 	$(MAKE) --no-print-directory clock-check CHECK_DB=$(BUILD)/11_final.odb CLOCK_PARASITICS=extracted
 	$(MAKE) --no-print-directory vt-check CHECK_DB=$(BUILD)/11_final.odb
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/11_final.def
 	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory bench-runs
 
 clean:
 	rm -rf $(BUILD)

@@ -69,6 +69,12 @@ command = "make reset-check"
 says = "RESET FAIL"
 
 [[fault]]
+name = "switch_count_kept_while_shut"
+patch = "tests/cases/switch_shut_count.patch"
+command = "make bench-run TEST=switch"
+says = "quiet check: wl_quiet"
+
+[[fault]]
 name = "cut_scan_chain"
 needs = ["build/flow/5_stitched.v", "build/flow/5_stitched.log"]
 build = "make scan-fault FAULT=cut && cp build/flow/fault_scan_cut.v build/flow/5_stitched.v"
@@ -88,6 +94,27 @@ needs = ["build/flow/7_cts.odb"]
 build = "make vt-fault FAULT=share && cp build/flow/fault_vt_share.odb build/flow/7_cts.odb"
 command = "make vt-check"
 says = "MISS: SLVT"
+
+[[fault]]
+name = "final_gate_swapped"
+needs = ["build/views/bbrx.v", "build/flow/5_stitched.v"]
+build = "tclsh tests/cases/swap_gate.tcl build/views/bbrx.v build/views/bbrx.v"
+command = "make equivalence-final"
+says = "equivalence-final: FAIL"
+
+[[fault]]
+name = "late_operation_inputs"
+needs = ["build/flow/11_final.odb"]
+patch = "tests/cases/late_operation_inputs.patch"
+command = "make paths"
+says = "VIOLATED"
+
+[[fault]]
+name = "late_wlan_gate_enable"
+needs = ["build/switch/bbrx_slow.sdf", "build/views/bbrx.v", "build/views/bbrx.spef", "build/flow/11_final.odb"]
+build = "make switch-fault"
+command = "make switch-delays SWITCH_CORNERS=slow SWITCH_RUN=build/switch/fault"
+says = "DELAYS ERROR"
 
 # COVERAGE
 [[coverage.exclude]]
@@ -130,7 +157,7 @@ reason = "the status holding register is held until the bus side acknowledges, a
 scheme = "other"
 from = ["u_clkctl.u_switch.cl_count", "u_clkctl.u_switch.u_sel_cl.stage2", "u_clkctl.u_switch.wl_count", "u_clkctl.u_switch.u_sel_wl.stage2"]
 to = ["u_opif.op_ready_q", "u_symout.sym_valid_q"]
-reason = "each half of the quiet signal comes from one synthesizer branch; it moves only while that branch drives clk_core, where it is synchronous, and the other branch's half is high and static while its gate is shut, because that gate opens only after the branch's keep synchronizer shows the other branch off"
+reason = "each half of the quiet signal comes from one synthesizer branch. The testbench's quiet port checker asserts that a half changes only at an edge that its own gate passes to clk_core or while clk_core is stopped (quiet_wl_edge, quiet_cl_edge), and that the half of a shut branch holds still between clk_core edges of the other branch (quiet_wl_shut, quiet_cl_shut). They hold in all eleven bench runs in four-state simulation (make bench-run TEST=NAME) and fail on the planted fault switch_count_kept_while_shut"
 
 [[allow]]
 what = "unread_input"

@@ -854,4 +854,20 @@ package bbrx_model_pkg;
     $display("%0.3f ns: %s", $realtime, text);
   endfunction
 
+  // CLK_CORE PHASES
+  // The quiet port checker keeps these from inside the RTL's switch. Runs without it, the sign-off
+  // bench and the netlists, leave core_watched low and the phases unmeasured.
+  bit core_watched = 0;
+  realtime core_high_min = 0.0;
+  realtime core_low_min = 0.0;
+  realtime core_low_max = 0.0;                 // the stop in a switch
+  longint core_rises = 0;
+
+  function automatic void core_phases_clear();
+    core_high_min = 1.0e6;
+    core_low_min = 1.0e6;
+    core_low_max = 0.0;
+    core_rises = 0;
+  endfunction
+
 endpackage

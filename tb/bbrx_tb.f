@@ -43,3 +43,4 @@ tb/bbrx_tb_ahb.sv
 tb/bbrx_tb_sequencer.sv
 tb/bbrx_tb_decoder.sv
 tb/bbrx_tb.sv
+tb/bbrx_tb_quiet.sv

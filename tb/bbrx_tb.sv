@@ -806,6 +806,29 @@ module bbrx_tb;
     check(op_ready === 1'b1, $sformatf("%s: op_ready not high within %0.0f ns", what, limit_ns));
   endtask
 
+  // CLK_CORE PHASES SINCE THE LAST CLEAR
+  // Phases are timed on the 1 ps grid, where half the 909 ps period of clk_wl is 454 or 455 ps.
+  localparam int MIN_PHASE_PS = 454;
+
+  function automatic int phase_ps(realtime phase);
+    return int'(phase * 1000.0);
+  endfunction
+
+  function automatic void check_phases(string what);
+    if (!core_watched) return;
+    check(core_rises > 0, $sformatf("%s: no clk_core edge seen", what));
+    check(phase_ps(core_high_min) >= MIN_PHASE_PS && phase_ps(core_low_min) >= MIN_PHASE_PS,
+          $sformatf("%s: clk_core phases of %0d ps high and %0d ps low", what, phase_ps(core_high_min),
+                    phase_ps(core_low_min)));
+  endfunction
+
+  function automatic void print_phases(string name);
+    if (!core_watched) return;
+    $display("FIGURE switch_%s_min_high_ps %0d", name, phase_ps(core_high_min));
+    $display("FIGURE switch_%s_min_low_ps %0d", name, phase_ps(core_low_min));
+    note($sformatf("%s: clk_core stopped low for %0d ps at the longest", name, phase_ps(core_low_max)));
+  endfunction
+
   // CLKSEL write, the neighbours following, and the switch time from the end of the write
   task automatic switch_clock(int source, output realtime switch_ns, input string what);
     bit [31:0] status;
@@ -817,6 +840,7 @@ module bbrx_tb;
     first_gap = gap_rise_list.size();
     gap_watch = 1;
     u_dec.quiet_allowed = 1;
+    core_phases_clear();
     reg_write(REG_CLKSEL, source);
     written = u_ahb.list_end[0];
     applied_source = source;
@@ -837,6 +861,7 @@ module bbrx_tb;
       fail($sformatf("%s: op_ready did not come back within 200 ns", what));
     end
     repeat (4) @(posedge neighbour_clk);
+    check_phases(what);
     u_dec.quiet_allowed = 0;
     gap_watch = 0;
     in_gap = 0;
@@ -1023,10 +1048,22 @@ module bbrx_tb;
   endtask
 
   // SWITCH DURING THE WORKLOAD
+  // where in the workload the select write lands
+  function automatic void note_switch_start(string what);
+    note($sformatf("%s: CLKSEL write with sample %0d entering, %0d rows stored, %0d operations taken", what,
+                   model.acquisition.next_index, model.acquisition.committed, u_seq.accepted));
+  endfunction
+
   task automatic test_switch();
     bit [1:0] chips[$];
     realtime to_cellular;
     realtime to_wlan;
+    longint edges0;
+    longint operations0;
+    longint nops0;
+    longint ready_low0;
+    longint cycles;
+    longint operations;
     watchdog_ns = 14000.0;
     smp_mode = SMP_FREE;
     smp_period = 22.727;
@@ -1053,12 +1090,27 @@ module bbrx_tb;
     wait_rows(2, 8000.0, "switch");
     #300;
 
+    // operations per neighbour clock cycle over both switches
+    edges0 = u_seq.edges;
+    operations0 = u_seq.accepted;
+    nops0 = u_seq.accepted_nops;
+    ready_low0 = u_seq.ready_low_edges;
+
+    note_switch_start("WLAN to cellular");
     switch_clock(1, to_cellular, "WLAN to cellular");
     $display("FIGURE switch_wl_to_cl_ns %0.3f", to_cellular);
+    print_phases("wl_to_cl");
     #1500;
+    note_switch_start("cellular to WLAN");
     switch_clock(0, to_wlan, "cellular to WLAN");
     $display("FIGURE switch_cl_to_wl_ns %0.3f", to_wlan);
+    print_phases("cl_to_wl");
     #800;
+
+    cycles = u_seq.edges - edges0;
+    operations = u_seq.accepted - operations0 - (u_seq.accepted_nops - nops0);
+    note($sformatf("switch window: %0d operations without NOP in %0d cycles (%0.4f a cycle), op_ready low at %0d of them",
+                   operations, cycles, real'(operations) / real'(cycles), u_seq.ready_low_edges - ready_low0));
 
     poll_rows = 0;
     stop_sequencer();
@@ -1066,8 +1118,13 @@ module bbrx_tb;
     check_sync("switch");
     pause_samples();
     check_counters("switch");
+    check_rows("switch");
     check(u_seq.sample_loads >= 4, $sformatf("switch: %0d loads of stored samples", u_seq.sample_loads));
     check(u_dec.halves_checked > 1000, $sformatf("switch: only %0d symbol halves compared", u_dec.halves_checked));
+    $display("FIGURE switch_symbol_halves %0d", u_dec.halves_checked);
+    $display("FIGURE switch_symbol_mismatches %0d", u_dec.mismatches);
+    $display("FIGURE switch_rows_stored %0d", model.acquisition.committed);
+    $display("FIGURE switch_sample_loads %0d", u_seq.sample_loads);
   endtask
 
   // SWITCH STRESS
@@ -1130,8 +1187,21 @@ module bbrx_tb;
           $sformatf("%s: CLKSTAT %08h, expected source %0d, idle, out of reset", what, value, source));
   endtask
 
+  // one line for each case: quiet gaps, final source, shortest clk_core phases and the verdict
+  function automatic void stress_outcome(string what, int first, int source, int errors_before);
+    string phases = "";
+    check_phases(what);
+    if (core_watched)
+      phases = $sformatf(", clk_core phases of at least %0d ps high and %0d ps low", phase_ps(core_high_min),
+                         phase_ps(core_low_min));
+    $display("NOTE switch_stress %s: %0d quiet gaps, ended on %s%s, %s", what, gap_rise_list.size() - first,
+             source ? "clk_cl" : "clk_wl", phases,
+             (errors == errors_before) ? "pass" : $sformatf("FAIL with %0d errors", errors - errors_before));
+  endfunction
+
   task automatic test_switch_stress();
     int first;
+    int errors_before;
     bit [31:0] value;
     watchdog_ns = 8000.0;
     power_on();
@@ -1142,6 +1212,8 @@ module bbrx_tb;
     // two writes 4 ns apart: WLAN to cellular and back through two whole switches
     queue_symbols(1);
     first = gap_rise_list.size();
+    errors_before = errors;
+    core_phases_clear();
     u_dec.quiet_allowed = 1;
     u_ahb.clear();
     u_ahb.add(1, REG_CLKSEL, 1);
@@ -1158,10 +1230,13 @@ module bbrx_tb;
     check(sym_valid === 1'b1, "two writes: symbols lost");
     u_dec.quiet_allowed = 0;
     release_symbols("two writes");
+    stress_outcome("two writes", first, 0, errors_before);
 
     // three writes in a row end on cellular
     queue_symbols(2);
     first = gap_rise_list.size();
+    errors_before = errors;
+    core_phases_clear();
     u_dec.quiet_allowed = 1;
     u_ahb.clear();
     u_ahb.add(1, REG_CLKSEL, 1);
@@ -1179,10 +1254,13 @@ module bbrx_tb;
     u_dec.quiet_allowed = 0;
     release_symbols("three writes");
     applied_source = 1;
+    stress_outcome("three writes", first, 1, errors_before);
 
     // core reset in the middle of cellular to WLAN
     queue_symbols(3);
     first = gap_rise_list.size();
+    errors_before = errors;
+    core_phases_clear();
     u_dec.quiet_allowed = 1;
     reg_write(REG_CLKSEL, 0);
     #2.5;
@@ -1201,10 +1279,13 @@ module bbrx_tb;
     queue_symbols(4);
     release_symbols("core reset in a switch");
     applied_source = 0;
+    stress_outcome("core reset in a switch", first, 0, errors_before);
 
     // hresetn in the middle of WLAN to cellular: the switch completes and no other starts
     queue_symbols(5);
     first = gap_rise_list.size();
+    errors_before = errors;
+    core_phases_clear();
     u_dec.quiet_allowed = 1;
     reg_write(REG_CLKSEL, 1);
     #1.0;
@@ -1223,10 +1304,13 @@ module bbrx_tb;
     u_dec.quiet_allowed = 0;
     release_symbols("hresetn in a switch");
     applied_source = 1;
+    stress_outcome("hresetn in a switch", first, 1, errors_before);
 
     // hresetn and core_rst_n together bring the source back to clk_wl
     queue_symbols(6);
     first = gap_rise_list.size();
+    errors_before = errors;
+    core_phases_clear();
     @(posedge hclk);
     #1.0;
     hresetn = 0;
@@ -1247,6 +1331,7 @@ module bbrx_tb;
     queue_symbols(7);
     release_symbols("power-on reset");
     applied_source = 0;
+    stress_outcome("power-on reset", first, 0, errors_before);
     gap_watch = 0;
   endtask
 

@@ -25,6 +25,7 @@ module bbrx_tb_decoder
   longint received = 0;
   longint halves_checked = 0;
   longint halves_unknown = 0;
+  longint mismatches = 0;                   // words unlike the model's
   longint stalls = 0;
   longint edges = 0;
   bit stalled = 0;
@@ -48,6 +49,7 @@ module bbrx_tb_decoder
     if (capture) captured.push_back(word);
     if (!compare) return;
     if (!model.datapath.next_symbol(expected, known, source)) begin
+      mismatches++;
       fail($sformatf("symbol word %0d = %08h that the model did not produce", received, word));
       return;
     end
@@ -58,6 +60,7 @@ module bbrx_tb_decoder
       end
       halves_checked++;
       if (word[16 * half +: 16] != expected[16 * half +: 16]) begin
+        mismatches++;
         fail($sformatf("symbol word %0d = %08h, model %08h (known halves %b), from operation %0d",
                        received, word, expected, known, source));
         break;

@@ -3,6 +3,10 @@ bbrx,bench_correlations_per_cycle,2
 bbrx,bench_correlations_per_cycle_cell,2
 bbrx,bench_correlations_per_cycle_jitter,2
 bbrx,bench_switch_cl_to_wl_ns,6.225
+bbrx,bench_switch_rows_stored,9
+bbrx,bench_switch_sample_loads,108
+bbrx,bench_switch_symbol_halves,1984
+bbrx,bench_switch_symbol_mismatches,0
 bbrx,bench_switch_wl_to_cl_ns,5.095
 bbrx,bench_vector_ops_per_cycle,1
 bbrx,bench_vector_ops_per_cycle_cell,1

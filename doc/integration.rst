@@ -123,6 +123,61 @@ forwards that clock with the data. ``core_rst_n`` is asynchronous and has no
 budget. All ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF
 load, and a neighbour with a weaker driver or a longer wire must buffer.
 
+The worst slack of each interface on the final database, with extracted
+parasitics, is given below as setup at SS and hold at FF in picoseconds. It
+comes from ``make paths`` in the release run (run record *Release 1.0*). A port group
+that a mode holds by case analysis is not timed there. The scan enable and
+test mode are held in every mode, and ``core_rst_n`` has a recovery check
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - ``wlan``
+     - ``cellular``
+     - ``shift``
+   * - operation port in
+     - 93.0 / 15.1
+     - 301.2 / 15.2
+     - 5,320.5 / 14.3
+   * - operation port out (``op_ready``)
+     - 221.4 / 54.9
+     - 449.4 / 54.9
+     - 5,400.5 / 54.7
+   * - soft symbols out
+     - 181.5 / 46.3
+     - 409.4 / 46.3
+     - 5,360.5 / 46.1
+   * - soft symbols in (``sym_ready``)
+     - 52.2 / 27.2
+     - 260.4 / 27.3
+     - 5,279.8 / 26.4
+   * - AHB-Lite in
+     - 1,471.1 / 34.1
+     - 1,471.1 / 34.1
+     - 5,085.7 / 23.4
+   * - AHB-Lite out
+     - 947.9 / 95.9
+     - 947.9 / 95.9
+     - 4,532.5 / 82.4
+   * - sample port
+     - 10,317.5 / 11,311.1
+     - 30,235.0 / 32,499.6
+     - 5,186.4 / 5.3
+   * - ``core_rst_n`` (recovery)
+     - 881.9 / none
+     - 1,274.9 / none
+     - 881.9 / none
+   * - ``scan_in``
+     - 5,708.6 / none
+     - 5,708.6 / none
+     - 5,368.4 / 9.6
+   * - ``scan_out``
+     - 5,631.1 / none
+     - 5,631.1 / none
+     - 5,305.4 / 41.6
+
 Resets
 ------
 
@@ -278,41 +333,50 @@ from the same final database as the sign-off run.
 
    * - View
      - File
-     - Contents
+     - Corner
+     - Leaves out
    * - GDS
      - ``bbrx.gds``
-     - the routed layout with the kit's cells merged; the memories stay
-       black boxes
-   * - LEF
+     - none
+     - the memories' layout, which stays a black box on the LEF outline
+   * - LEF abstract
      - ``bbrx.lef``
-     - outline, pins (signal pins on M4 and M5, VDD and VSS on the M9
-       straps) and obstructions over the L-shaped outline, leaving the notch
-       free
+     - none
+     - everything but the outline, the pins (signal pins on M4 and M5, VDD
+       and VSS on the M9 straps) and the obstructions, which are cut to the
+       L-shaped outline so that the notch stays free
    * - Liberty
-     - ``bbrx_MODE_CORNER.lib``
-     - timing model in each mode (``wlan``, ``cellular``, ``shift``) at each
-       corner (``slow``, ``typical``, ``fast``), each written with one corner
-       loaded
-   * - netlist
-     - ``bbrx.v``, ``bbrx_physical.v``
-     - the final netlist without fill and tap cells, and the full one with
-       supply connections for LVS
-   * - SPEF
+     - ``bbrx_MODE_CORNER.lib`` for ``wlan``, ``cellular`` and ``shift``
+     - ``slow``, ``typical`` and ``fast``, each written with that corner
+       alone loaded
+     - the path exceptions with ``-through`` or ``-to`` (the bounded
+       crossings), so the models are tighter than sign-off there; the
+       memories' arcs inside are typical at every corner
+   * - logical netlist
+     - ``bbrx.v``
+     - none
+     - fill and tap cells
+   * - physical netlist
+     - ``bbrx_physical.v``
+     - none
+     - nothing; it has every cell with its supply pins, for LVS at the parent
+   * - parasitics
      - ``bbrx.spef``
-     - parasitics of the final layout, extracted with the platform's rules
-   * - SDC
+     - one set of extraction rules for every corner
+     - nothing
+   * - constraints
      - ``bbrx_MODE.sdc``
-     - the constraints of each mode as the timer holds them, with clocks
-       propagated; the sources, with a written reason for every exception,
-       are in ``constraints/``
+     - slow
+     - the comments and the port driving cells
 
-The obstructions of the raw abstract cover the whole bounding box, notch
-included, so the build cuts them to the L-shaped outline. The timing models
-leave out the path exceptions that use ``-through`` or ``-to``, which makes
-them tighter than sign-off on those paths (the crossings bounded by
-``set_max_delay``). The memories' timing is typical only at every corner, so
-figures that rest on it are estimates.
+The exported SDC is what the timer holds after reading a mode, with clocks
+propagated. It has no comments, so the written reason for every exception is
+in the sources in ``constraints/`` (``clocks.sdc`` and one file per mode).
+The models and the exported SDC carry no driving cell, because the parent
+drives the ports with its own cells. The memories' timing is typical only at
+every corner, so figures that rest on it are estimates.
 
-The clock switch simulation results come from the testbench's switch runs
-(``+test=switch`` and ``+test=switch_stress``) in the sign-off command's bench
-check, which prints the switch times and asserts the shortest phase.
+The clock switch results are in the run record on the clock switch, with the
+switch times, the shortest ``clk_core`` phases and the quiet-port assertions
+of the testbench's switch runs and the switch simulated on the final netlist
+with the layout's delays.

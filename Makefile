@@ -279,12 +279,15 @@ switch-delays:
 	@rm -rf $(SWITCH_OUT)/cells && tclsh tests/switch/cells.tcl $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_OUT)/cells
 	@{ echo $(SWITCH_NETLIST); ls $(SWITCH_OUT)/cells/*.v; echo sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv; \
 	  printf '%s\n' $(SWITCH_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch +period_ns=0.909; } > $(SWITCH_OUT)/files.f
+	@mkdir -p $(SWITCH_RUN)
 	@failed=0; \
 	for corner in $(SWITCH_CORNERS); do \
 	  values=$$([ $$corner = fast ] && echo min || echo max); \
 	  log=$(SWITCH_RUN)/switch_$$corner.log; \
 	  checks=$(SWITCH_RUN)/checks_$$corner.txt; \
 	  sdf=$(SWITCH_RUN)/bbrx_$$corner.sdf; \
+	  [ -f $$sdf ] || sdf=$(SWITCH_OUT)/bbrx_$$corner.sdf; \
+	  echo "switch at $$corner with $$sdf"; \
 	  start=$$(date +%s); \
 	  $(call simulate_delays,$(SWITCH_OUT)/files.f,bbrx_tb bbrx_switch_probe,$$log,bbrx_tb.dut,$$sdf,$$values,$$checks) \
 	    || failed=1; \
@@ -301,7 +304,8 @@ switch-delays:
 	[ $$failed -eq 0 ]
 
 # A copy of the SS delays with the WLAN clock gate's enable 4 ns late, in $(SWITCH_OUT)/fault,
-# which make switch-delays SWITCH_CORNERS=slow SWITCH_RUN=$(SWITCH_OUT)/fault refuses.
+# which make switch-delays SWITCH_CORNERS=slow SWITCH_RUN=$(SWITCH_OUT)/fault refuses. A run
+# folder without delay files of its own takes those of SWITCH_OUT.
 switch-fault:
 	tclsh tests/cases/delay_enable.tcl $(SWITCH_OUT)/bbrx_slow.sdf $(SWITCH_OUT)/fault/bbrx_slow.sdf
 

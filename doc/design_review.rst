@@ -86,7 +86,9 @@ the architecture gets the same review.
        switch is held. The applied select lives in the switch with a busy
        bit. ``hresetn`` never starts a switch, and ``core_rst_n`` turns both
        branches off in their own domains.
-     - ``+test=switch_stress`` (passes)
+     - ``+test=switch_stress`` (passes), and ``make switch-delays``, the
+       switch on the final netlist with the layout's delays at SS and FF
+       (passes, no phase shorter than the running clock's)
    * - L2
      - During a switch ``clk_core`` stops for 1.8 to 3.9 ns while
        ``op_ready`` and ``sym_valid`` keep their values, so neighbours on
@@ -96,7 +98,9 @@ the architecture gets the same review.
      - Both ports go quiet around every switch, from the old source's last
        edge to the 8th edge of the new one. The core reset forces them low
        without a clock.
-     - ``+test=switch``, ``+test=switch_stress``, ``+test=resets`` (passes)
+     - ``+test=switch``, ``+test=switch_stress``, ``+test=resets`` (passes),
+       with the quiet port assertions of ``make bench-runs`` (pass, and fail
+       on a planted fault)
    * - L4
      - After ``smp_rst_n`` alone the delay line still holds 95 old instants,
        and an armed trigger can sync across the gap. At power-on the unknown

@@ -62,8 +62,9 @@ clocks from the same synthesizer pins should be balanced to that latency.
 
 The mean latency at the 167 port registers, from the synthesizer pin and
 without derates, is given below for the final database with extracted
-parasitics (clock check of ``make signoff``). The timing models carry the
-full tree delay at each clock pin as well.
+parasitics (clock check of ``make signoff`` in the release run, run record
+*Release 1.0*). The timing models carry the full tree delay at each clock
+pin as well.
 
 .. list-table::
    :header-rows: 1
@@ -124,13 +125,13 @@ budget. All ports are timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF
 load, and a neighbour with a weaker driver or a longer wire must buffer.
 
 The worst slack of each interface on the final database, with extracted
-parasitics, is given below as setup at SS and hold at FF in picoseconds. It
-comes from ``make paths`` in the release run (run record *Release 1.0*). A port group
-that a mode holds by case analysis is not timed there. The scan enable and
-test mode are held in every mode, and ``core_rst_n`` has a recovery check
-only.
+parasitics, is given below for each mode and corner in picoseconds. It comes
+from ``make paths`` in the release run (run record *Release 1.0*). A port
+group that a mode holds by case analysis is not timed there (none). The scan
+enable and test mode are held in every mode, and ``core_rst_n`` has a
+recovery check only.
 
-.. list-table::
+.. list-table:: Worst slack at SS, setup / hold (ps)
    :header-rows: 1
 
    * - Interface
@@ -138,33 +139,33 @@ only.
      - ``cellular``
      - ``shift``
    * - operation port in
-     - 93.0 / 15.1
-     - 301.2 / 15.2
-     - 5,320.5 / 14.3
+     - 93.0 / 61.8
+     - 301.2 / 61.9
+     - 5,320.5 / 59.5
    * - operation port out (``op_ready``)
-     - 221.4 / 54.9
-     - 449.4 / 54.9
-     - 5,400.5 / 54.7
+     - 221.4 / 130.8
+     - 449.4 / 130.8
+     - 5,400.5 / 138.6
    * - soft symbols out
-     - 181.5 / 46.3
-     - 409.4 / 46.3
-     - 5,360.5 / 46.1
+     - 181.5 / 117.9
+     - 409.4 / 117.9
+     - 5,360.5 / 109.7
    * - soft symbols in (``sym_ready``)
-     - 52.2 / 27.2
-     - 260.4 / 27.3
-     - 5,279.8 / 26.4
+     - 52.2 / 82.5
+     - 260.4 / 82.6
+     - 5,279.8 / 80.2
    * - AHB-Lite in
-     - 1,471.1 / 34.1
-     - 1,471.1 / 34.1
-     - 5,085.7 / 23.4
+     - 1,471.1 / 79.9
+     - 1,471.1 / 79.9
+     - 5,085.7 / 58.2
    * - AHB-Lite out
-     - 947.9 / 95.9
-     - 947.9 / 95.9
-     - 4,532.5 / 82.4
+     - 947.9 / 207.8
+     - 947.9 / 207.8
+     - 4,532.5 / 188.6
    * - sample port
-     - 10,317.5 / 11,311.1
-     - 30,235.0 / 32,499.6
-     - 5,186.4 / 5.3
+     - 10,317.5 / 11,323.8
+     - 30,235.0 / 32,512.3
+     - 5,186.4 / 54.9
    * - ``core_rst_n`` (recovery)
      - 881.9 / none
      - 1,274.9 / none
@@ -172,11 +173,107 @@ only.
    * - ``scan_in``
      - 5,708.6 / none
      - 5,708.6 / none
-     - 5,368.4 / 9.6
+     - 5,368.4 / 21.1
    * - ``scan_out``
      - 5,631.1 / none
      - 5,631.1 / none
-     - 5,305.4 / 41.6
+     - 5,305.4 / 97.3
+
+.. list-table:: Worst slack at TT, setup / hold (ps)
+   :header-rows: 1
+
+   * - Interface
+     - ``wlan``
+     - ``cellular``
+     - ``shift``
+   * - operation port in
+     - 213.0 / 33.1
+     - 421.2 / 33.3
+     - 5,441.4 / 31.3
+   * - operation port out (``op_ready``)
+     - 303.2 / 82.6
+     - 531.3 / 82.7
+     - 5,489.3 / 81.9
+   * - soft symbols out
+     - 265.3 / 69.5
+     - 493.3 / 69.5
+     - 5,451.3 / 68.7
+   * - soft symbols in (``sym_ready``)
+     - 180.8 / 50.1
+     - 389.0 / 50.3
+     - 5,409.3 / 48.2
+   * - AHB-Lite in
+     - 1,666.9 / 49.9
+     - 1,666.9 / 49.9
+     - 5,280.7 / 34.2
+   * - AHB-Lite out
+     - 1,328.6 / 136.8
+     - 1,328.6 / 136.8
+     - 4,923.1 / 120.8
+   * - sample port
+     - 10,444.5 / 11,321.9
+     - 30,362.0 / 32,510.4
+     - 5,351.5 / 28.7
+   * - ``core_rst_n`` (recovery)
+     - 892.0 / none
+     - 1,285.0 / none
+     - 892.0 / none
+   * - ``scan_in``
+     - 5,809.6 / none
+     - 5,809.6 / none
+     - 5,478.9 / 14.4
+   * - ``scan_out``
+     - 5,761.0 / none
+     - 5,761.0 / none
+     - 5,443.1 / 61.3
+
+.. list-table:: Worst slack at FF, setup / hold (ps)
+   :header-rows: 1
+
+   * - Interface
+     - ``wlan``
+     - ``cellular``
+     - ``shift``
+   * - operation port in
+     - 276.2 / 15.1
+     - 484.4 / 15.2
+     - 5,506.0 / 14.3
+   * - operation port out (``op_ready``)
+     - 352.8 / 54.9
+     - 580.8 / 54.9
+     - 5,539.0 / 54.7
+   * - soft symbols out
+     - 317.3 / 46.3
+     - 545.3 / 46.3
+     - 5,503.5 / 46.1
+   * - soft symbols in (``sym_ready``)
+     - 248.2 / 27.2
+     - 456.4 / 27.3
+     - 5,478.0 / 26.4
+   * - AHB-Lite in
+     - 1,773.2 / 34.1
+     - 1,773.2 / 34.1
+     - 5,387.3 / 23.4
+   * - AHB-Lite out
+     - 1,543.2 / 95.9
+     - 1,543.2 / 95.9
+     - 5,142.6 / 82.4
+   * - sample port
+     - 10,515.7 / 11,311.1
+     - 30,433.2 / 32,499.6
+     - 5,444.2 / 5.3
+   * - ``core_rst_n`` (recovery)
+     - 895.9 / none
+     - 1,288.9 / none
+     - 895.9 / none
+   * - ``scan_in``
+     - 5,865.4 / none
+     - 5,865.4 / none
+     - 5,540.1 / 9.6
+   * - ``scan_out``
+     - 5,833.9 / none
+     - 5,833.9 / none
+     - 5,521.5 / 41.6
 
 Resets
 ------
@@ -300,7 +397,8 @@ high. With ``test_mode`` high, ``scan_clk`` drives ``clk_core`` and the
 ``hclk`` and ``clk_smp`` trees inside the block. Each chain lies in one clock
 domain. In functional operation ``scan_clk``, ``test_mode``, ``scan_en`` and
 ``scan_in`` must be held low. The chains are stitched by location after the
-first placement, and their lengths are as follows.
+first placement, and their lengths, from the scan shift check of the release
+run, are as follows.
 
 .. list-table::
    :header-rows: 1

@@ -67,3 +67,30 @@ Runs
      - 0
      - 9,539 cells (63,129 placed), 52.5% of L core
      - signoff_3
+   * - route 2, closure pass, clean clone
+     - GDS, whole sign-off, own checks
+     - +42.7 wlan, +262.4 cellular, +653.5 shift (SS, extracted)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 9,539 cells (63,129 placed), 33,319.4 um2 die
+     - signoff_4
+   * - route 2, release 1.0, clean clone
+     - GDS, whole sign-off and release run
+     - +42.7 wlan, +262.4 cellular, +653.5 shift (SS, extracted)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 9,539 cells (63,129 placed), 33,319.4 um2 die
+     - release_1_0
+   * - clock switch, RTL and final netlist with delays
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_switch

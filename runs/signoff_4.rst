@@ -290,9 +290,12 @@ What was not checked
   merge gate falls slower than it rises. The switch adds no shorter phase,
   and the pulse width check passes, but the 454.5 ps holds in the
   zero-delay runs only (run record on the clock switch).
-- The DRC deck runs on a draw of 69 of the die's 345 windows. Counted from
-  the windows' extents, the three draws of the third pass covered about 151
-  different windows. The rest of the die was not checked by the deck.
+- The DRC deck runs on a draw of 69 of the die's 345 windows. We ran five
+  more draws on the final layout (``--only drc --seed N``, seeds 4 to 8, 7
+  to 10 min each), and all passed with 0 violations. Counted from the
+  windows' extents, which we read from the window files and match to within
+  a few windows, the eight draws (seeds 1 to 8) covered about 234 different
+  windows. The other third of the die was not checked by the deck.
 - Both memories have typical timing and power views only, so figures that
   rest on them are estimates.
 - Hold is met by 5.6 ps, at FF in shift mode, on the sample port into the

@@ -58,7 +58,7 @@ setup at SS and hold at FF unless stated.
 | Clock switch, clk_cl to clk_wl | 7.81 ns | 6.23 ns (RTL), 6.25 ns SS and 6.43 ns FF (final netlist with delays) |
 | Shortest clk_core phase across a switch | 454.5 ps | 455 ps (RTL, every switch and stress case); with the layout's delays no shorter than the running clock's own, whose low phase is 431 ps at SS (see below) |
 | Switch output against the model | bit-exact | 0 mismatches (1,984 symbol halves in the bench; 2,022 SS and 2,036 FF with delays) |
-| Quiet ports in a switch | assertions hold | 4 assertions in all 11 runs, and caught on a planted fault |
+| Quiet ports in a switch | assertions hold | 4 assertions hold in all 11 runs in four-state simulation, and fire on a planted fault; the sign-off bench cannot carry them |
 | Equivalence, RTL to final netlist | proved | RTL = stitched and stitched = final proved in full (45,992 points) |
 | Scan shift, 16 chains | every chain | 11,303 flops, 0 wrong bits, stitched and final netlists |
 | Gate-level runs | every run | 11 runs on the synthesized and the final netlist, 4 starts each |

@@ -37,7 +37,8 @@ set_design_rules -same_polarity
 # DESIGN
 # The units above 1,000 gates stay modules while logic is optimised across their borders, so
 # that their gates carry the unit's name in the flat netlist, for the floorplan and the reports.
-read_rtl -top bbrx {*}$sources
+# The correlator length of the configuration, as the build gives it.
+read_rtl -top bbrx -define BBRX_TAPS=$::env(TAPS) {*}$sources
 set_keep_hierarchy -all -across -min_size 1000
 read_sdc -read_dir /opt/signoff $sdc
 

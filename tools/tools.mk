@@ -9,15 +9,15 @@ synthesize = gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) 
 layout = laypnr -threads 8 -no_splash -exit -log $(2) $(1) > /dev/null
 
 # EQUIVALENCE
-# The reference is the RTL as read, without the scan outputs, which the RTL ties low. eqcheck
-# refuses paths through links and inputs in its own folder, so it runs in the real folder with
-# its inputs one folder below.
+# The reference is the RTL as read at the configuration's correlator length, without the scan
+# outputs, which the RTL ties low. eqcheck refuses paths through links and inputs in its own
+# folder, so it runs in the real folder with its inputs one folder below.
 EQUIVALENCE_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # $(call equivalence,FOLDER,NETLIST,STAGES): NETLIST without its scan outputs, STAGES from synthesis.
 equivalence = rm -rf $(1) && mkdir -p $(1)/in \
-  && gatesyn ref --top bbrx $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
+  && gatesyn ref --top bbrx -D BBRX_TAPS=$(TAPS) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
        --findings $(1)/in/ref.found -o $(1)/in/ref.v $(RTL) > $(1)/ref.log 2>&1 \
   && cp $(2) $(1)/in/net.v && cp -r $(3) $(1)/in/stages \
   && sed -e "s|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),\"$(lib)\",)|; s|,]|]|" tools/equivalence.yaml > $(1)/job.yaml \

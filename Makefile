@@ -2,14 +2,25 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-BUILD := build/flow
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-export BUILD PLATFORM_DIR
+
+# CONFIGURATION
+# CONFIG picks the configuration: bbrx (16-tap correlators, release 1.0) by default, or bbrx24
+# (24 taps). Its settings file gives the correlator length TAPS, which reaches synthesis,
+# simulation, equivalence and the layout alike, and the build folders, the outline, the design
+# description and the sign-off configuration.
+CONFIG ?= bbrx
+CONFIG_FILE := flow/$(CONFIG).mk
+ifeq ($(wildcard $(CONFIG_FILE)),)
+$(error no settings file $(CONFIG_FILE) for CONFIG=$(CONFIG))
+endif
+include $(CONFIG_FILE)
+export BUILD PLATFORM_DIR TAPS DIE_WIDTH DIE_HEIGHT POWER_TOML
 
 RTL ?= rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/flow.sdc constraints/clocks.sdc
-SETUP := flow/setup.tcl flow/cells.tcl $(SDC)
+SETUP := flow/setup.tcl flow/cells.tcl $(SDC) $(CONFIG_FILE)
 
 include tools/tools.mk
 
@@ -38,7 +49,7 @@ all: place picture gds routed-picture power-sources views
 
 synth:
 	@mkdir -p $(BUILD)/synth
-	$(call stage,synth,$(RTL) tools/synth.tcl flow/cells.tcl $(SDC),$(call synthesize,$(BUILD)/synth,constraints/flow.sdc,$(RTL)))
+	$(call stage,synth,$(RTL) tools/synth.tcl flow/cells.tcl $(SDC),TAPS=$(TAPS) $(call synthesize,$(BUILD)/synth,constraints/flow.sdc,$(RTL)))
 	@grep -h "^cells\|^registers\|^area" $(BUILD)/synth/synth_results.txt
 
 floorplan: synth
@@ -105,7 +116,6 @@ gds: finish
 # HAND-OFF VIEWS
 # Abstract, netlists and parasitics of the final database, then a timing model of each mode at
 # each corner, one session apiece, and the constraints of each mode as the timer holds them.
-VIEWS := build/views
 views: gds
 	@mkdir -p $(VIEWS)
 	$(call stage,views_abstract,$(BUILD)/11_final.odb $(BUILD)/11_final.def flow/views.tcl flow/lef_outline.py $(SETUP), \
@@ -128,8 +138,8 @@ power-sources: finish
 picture: place
 	PICTURE_DEF=$(BUILD)/6_placed.def PICTURE_PNG=$(BUILD)/bbrx_placed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	convert $(BUILD)/bbrx_placed.png -resize 900x -colors 32 doc/bbrx_placed.png
-	@ls -l doc/bbrx_placed.png
+	convert $(BUILD)/bbrx_placed.png -resize 900x -colors 32 doc/$(CONFIG)_placed.png
+	@ls -l doc/$(CONFIG)_placed.png
 
 routed-picture: finish
 	PICTURE_DEF=$(BUILD)/11_final.def PICTURE_PNG=$(BUILD)/bbrx_routed_full.png QT_QPA_PLATFORM=offscreen \
@@ -168,7 +178,7 @@ equivalence-final:
 	@$(call equivalence_result,$(BUILD)/equivalence_final,equivalence-final)
 
 early: global
-	signoff run signoff/bbrx.toml --early $(BUILD)/5_stitched.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitched.def
 
 # The check reads whatever DEF it is given and builds nothing, so a planted fault can run it on a
 # copy of the build. CI runs the flow first.
@@ -184,7 +194,7 @@ ci: ci-flow equivalence early check-floorplan
 # resets have acted.
 reset-check:
 	@mkdir -p $(BUILD)/reset
-	@printf '%s\n' $(RTL) sim/*.sv tests/reset/bbrx_reset_tb.sv > $(BUILD)/reset/files.f
+	@printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(RTL) sim/*.sv tests/reset/bbrx_reset_tb.sv > $(BUILD)/reset/files.f
 	@$(call simulate,$(BUILD)/reset/files.f,bbrx_reset_tb,$(BUILD)/reset/reset.log) \
 	  || { grep -m5 "RESET FAIL\|rror" $(BUILD)/reset/reset.log; false; }
 	@grep "^RESET PASS" $(BUILD)/reset/reset.log
@@ -193,20 +203,19 @@ reset-check:
 # One run of the testbench in four-state simulation, named by TEST (TEST=switch runs +test=switch).
 # It fails on an error, a failed assertion or a last line other than BENCH PASS.
 TEST ?= switch
-BENCH_OUT ?= build/bench
 .PHONY: bench-run
 bench-run:
 	@mkdir -p $(BENCH_OUT)
-	@$(call simulate_run,tb/bbrx_tb.f,bbrx_tb,+test=$(TEST),$(BENCH_OUT)/$(TEST).log) \
+	@$(call simulate_run,tb/bbrx_tb.f,bbrx_tb,+define+BBRX_TAPS=$(TAPS) +test=$(TEST),$(BENCH_OUT)/$(TEST).log) \
 	  || { grep -m5 "ERROR\|BENCH FAIL" $(BENCH_OUT)/$(TEST).log; false; }
 	@tail -1 $(BENCH_OUT)/$(TEST).log | grep "^BENCH PASS"
 
 # Every run of the sign-off bench in four-state simulation, with the quiet port checker that the
 # sign-off bench can't carry, since it binds into the switch.
-BENCH_TESTS = $(shell python3 -c 'import json; print(*(arg.split("=")[1] for arg in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_TESTS = $(shell python3 -c 'import json; print(*(arg.split("=")[1] for arg in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
 .PHONY: bench-runs
 bench-runs:
-	@test -n "$(BENCH_TESTS)" || { echo "bench-runs: no runs in design.json"; exit 1; }
+	@test -n "$(BENCH_TESTS)" || { echo "bench-runs: no runs in $(DESIGN)"; exit 1; }
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
 	  $(MAKE) --no-print-directory bench-run TEST=$$test > /dev/null || { echo "bench-runs: $$test FAIL"; failed=1; }; \
@@ -259,12 +268,11 @@ scan-fault:
 # which holds at zero delay only, so those of its errors are left to the probe. Any other error
 # fails the run, as does a timing check missed after power-on outside a synchronizer's first
 # stage.
-SWITCH_OUT ?= build/switch
 SWITCH_RUN ?= $(SWITCH_OUT)
 SWITCH_CORNERS ?= slow fast
 SWITCH_DB := $(BUILD)/11_final.odb
 SWITCH_NETLIST ?= $(VIEWS)/bbrx.v
-SWITCH_BENCH = rtl/bbrx_pkg.sv $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+SWITCH_BENCH = rtl/bbrx_pkg.sv $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 SWITCH_ZERO_DELAY := on a clock edge of source -1\|sym_valid rose inside a switch gap
 
 .PHONY: switch-delays switch-fault
@@ -278,7 +286,8 @@ switch-delays:
 	@grep -h "^sdf" $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_OUT)/sdf_$(corner).log)
 	@rm -rf $(SWITCH_OUT)/cells && tclsh tests/switch/cells.tcl $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_OUT)/cells
 	@{ echo $(SWITCH_NETLIST); ls $(SWITCH_OUT)/cells/*.v; echo sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv; \
-	  printf '%s\n' $(SWITCH_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch +period_ns=0.909; } > $(SWITCH_OUT)/files.f
+	  printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(SWITCH_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch +period_ns=0.909; } \
+	  > $(SWITCH_OUT)/files.f
 	@mkdir -p $(SWITCH_RUN)
 	@failed=0; \
 	for corner in $(SWITCH_CORNERS); do \
@@ -365,7 +374,7 @@ vt-fault:
 # SIGN-OFF OF THE SOURCES
 # Lock, design description, the testbench, its mutants and, since the RTL freeze, coverage.
 bench:
-	signoff run signoff/bbrx.toml --only lock,design,bench,mutants,coverage --out build/signoff-sources
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SOURCES_OUT)
 
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
@@ -387,12 +396,11 @@ test:
 # the stitched netlist and again on the final one, with the hold buffers that repair put into
 # the chains.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_OUT ?= build/signoff-full
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: gds power-sources routed-picture views equivalence
 	$(MAKE) --no-print-directory switch-delays
-	signoff run signoff/bbrx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory equivalence-final
 	$(MAKE) --no-print-directory paths
 	$(MAKE) --no-print-directory scan-check

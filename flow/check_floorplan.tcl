@@ -333,7 +333,8 @@ proc clock_root {inst} {
   }
 }
 
-# Through buffers and inverters that repair may put between two flops of a chain.
+# Through buffers and inverters that synthesis or repair may put between two flops of a chain,
+# the clock inverters too, which synthesis also uses for strong data inverters.
 proc next_flop {net} {
   set found {}
   foreach pin [$net getITerms] {
@@ -344,7 +345,7 @@ proc next_flop {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[next_flop [$out getNet]]
@@ -363,7 +364,7 @@ proc reaches_port {net port} {
   }
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {[$pin isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[$pin isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} {
           return 1

@@ -6,14 +6,18 @@ read_checked_sdc constraints/flow.sdc
 wire_values
 
 # OUTLINE
-# An L with a 3:2 bounding box and the north-east quarter cut out. The core keeps 1.08 um (four
-# rows, twenty sites) from every edge, so that rows and sites start on the die's grid. Sized
-# from the first synthesis for 53% over the L core: 8,001 um2 of cells, 824 um2 more for 11,300
-# scan flops, 10% on both for repair and the clock tree, 3,043 um2 of macros by their LEF
-# outlines and 80 um2 of taps need an L core of 24,208 um2; this one has 24,189 um2.
+# An L with a 3:2 bounding box and the north-east quarter cut out, of the size that the
+# configuration's settings give (DIE_WIDTH and DIE_HEIGHT, in um: the width a multiple of two
+# sites, 0.108 um, and the height of two rows, 0.54 um, so that the notch's edges lie on the
+# site and row grids too). The core keeps 1.08 um (four rows, twenty sites) from
+# every edge, so that rows and sites start on the die's grid. For bbrx, sized from the first
+# synthesis for 53% over the L core: 8,001 um2 of cells, 824 um2 more for 11,300 scan flops, 10%
+# on both for repair and the clock tree, 3,043 um2 of macros by their LEF outlines and 80 um2 of
+# taps need an L core of 24,208 um2; its 223.56 x 149.04 um die has 24,189 um2. The records of
+# the runs give the derivation of each outline.
 set margin 1.08
-set die_width 223.56
-set die_height 149.04
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set notch_x [expr {$die_width / 2}]
 set notch_y [expr {$die_height / 2}]
 

@@ -10,7 +10,7 @@ set pitch 50.0
 set patch 16.0
 set step 2.0
 set origins {VDD {25.0 25.0} VSS {50.0 50.0}}
-set output signoff/bbrx.power.toml
+set output $::env(POWER_TOML)
 
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]

@@ -1,8 +1,16 @@
 // Sizes, operation codes and register addresses shared by the BBRX units.
+
+// The correlator length is the one setting that tells the configurations apart: 16 for bbrx
+// (release 1.0) and 24 for bbrx24. Every tool that reads the RTL is given BBRX_TAPS by the build;
+// without it the length is that of bbrx.
+`ifndef BBRX_TAPS
+`define BBRX_TAPS 16
+`endif
+
 package bbrx_pkg;
 
   // SIZES
-  localparam int TAPS = 16;                 // correlator length, set from the first synthesis
+  localparam int TAPS = `BBRX_TAPS;         // correlator length: 16 or 24
   localparam int LINE = 4 * TAPS;           // delay line depth in sample instants
   localparam int CODE_CHIPS = TAPS + 49;    // chips held per correlator
   localparam int MAX_PASSES = 50;

@@ -69,6 +69,13 @@ place: global
 	  MODE=cellular $(call layout,flow/report_timing.tcl,$(BUILD)/timing_cellular.log))
 	@grep -h "^placed" $(BUILD)/timing_wlan.rpt $(BUILD)/timing_cellular.rpt
 
+# The correlator's register classes on the placed design, which grow with TAPS.
+.PHONY: correlator-paths
+correlator-paths: place
+	$(call stage,correlator_paths,$(BUILD)/6_placed.odb flow/report_correlator.tcl constraints/wlan.sdc $(SETUP), \
+	  $(call layout,flow/report_correlator.tcl,$(BUILD)/correlator_paths.log))
+	@grep -h "^correlator" $(BUILD)/correlator_paths.log
+
 # CLOCK TREE, REPAIR AND ROUTING
 # Each database is timed in every sign-off mode at every corner. The modes of one corner run in
 # a row, so that cellular can compare its port registers with wlan.
@@ -373,16 +380,25 @@ vt-fault:
 
 # SIGN-OFF OF THE SOURCES
 # Lock, design description, the testbench, its mutants and, since the RTL freeze, coverage.
+SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SOURCES_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only $(SOURCE_CHECKS) --out $(SOURCES_OUT)
 
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
-TEST_STEPS := bench bench-runs ci-flow equivalence early check-floorplan reset-check
+# bbrx gets every step. bbrx24 gets its lock, design description and bench, and its flow through
+# global placement with the early sign-off, the floorplan check and the equivalence proof; its
+# mutants, coverage and four-state runs are left to make signoff CONFIG=bbrx24, to keep the test
+# near 20 minutes.
+TEST_STEPS := bench bench-runs ci-flow equivalence early check-floorplan reset-check \
+  bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
 test:
 	@passed=0; failed=0; \
 	for step in $(TEST_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "step $$step: pass"; \
+	  target=$${step%%:*}; config=$${step#*:}; [ "$$config" != "$$step" ] || config=bbrx; \
+	  if $(MAKE) --no-print-directory $$target CONFIG=$$config SOURCE_CHECKS=$$([ $$config = bbrx ] \
+	      && echo lock,design,bench,mutants,coverage || echo lock,design,bench); then \
+	    passed=$$((passed + 1)); echo "step $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
 	done; \
 	echo "test: $$passed passed, $$failed failed"; \

@@ -1,4 +1,4 @@
-include = ["signoff/bbrx24.limits.toml"]
+include = ["signoff/bbrx24.limits.toml", "signoff/bbrx24.power.toml"]
 design = "designs/bbrx24.json"
 
 [files]

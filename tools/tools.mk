@@ -82,3 +82,9 @@ delays_annotated = grep -h "^\[sdf\]" $(1)
 # $(call delays_missed,CHECKS,FROM,SKIP): the number of timing checks missed at FROM ps or later,
 # on instances whose names do not match SKIP.
 delays_missed = awk -F'\t' 'NR > 1 && $$1 >= $(2) && $$2 !~ /$(3)/' $(1) | wc -l
+
+# $(call delays_sharing,SDF,VALUES,MODELS,GROUPS,LOG,WORK,OUT): the simulator's own account of its
+# timing checks with negative limits, by group of registers and by pin and edge, checked against
+# the counts in the run's LOG.
+delays_sharing = python3 tools/delay_sharing.py --sdf $(1) --values $(2) --models $(3) --groups $(4) --log $(5) \
+  --work $(6) --out $(7)

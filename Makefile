@@ -275,6 +275,8 @@ scan-fault:
 # which holds at zero delay only, so those of its errors are left to the probe. Any other error
 # fails the run, as does a timing check missed after power-on outside a synchronizer's first
 # stage.
+# Checks with negative limits are classified by group of registers, and the switch and port
+# registers are timed on the run's own delays in every mode.
 SWITCH_RUN ?= $(SWITCH_OUT)
 SWITCH_CORNERS ?= slow fast
 SWITCH_DB := $(BUILD)/11_final.odb
@@ -316,7 +318,19 @@ switch-delays:
 	  echo "switch at $$corner: $$counted testbench errors, $$left left to the probe, $$late timing checks missed after power-on"; \
 	  grep -q "^DELAYS PASS" $$log && grep -q "^checks .* end at" $$log && [ $$counted -eq 0 ] && [ $$late -eq 0 ] \
 	    || failed=1; \
+	  python3 tests/switch/shared_checks.py groups $$sdf $(SWITCH_RUN)/groups_$$corner.tsv \
+	    && $(call delays_sharing,$$sdf,$$values,$(SWITCH_OUT)/cells,$(SWITCH_RUN)/groups_$$corner.tsv,$$log, \
+	      $(SWITCH_RUN)/sharing_$$corner,$(SWITCH_RUN)/sharing_$$corner.tsv) || failed=1; \
+	  for mode in $(MODES); do \
+	    MODE=$$mode CORNER=$$corner DATABASE=$(SWITCH_DB) DELAYS=$$sdf REPORT=$(SWITCH_RUN)/registers_$${mode}_$$corner.tsv \
+	      $(call check_database,tests/switch/register_timing.tcl) > $(SWITCH_RUN)/registers_$${mode}_$$corner.log 2>&1 \
+	      || { tail -3 $(SWITCH_RUN)/registers_$${mode}_$$corner.log; failed=1; }; \
+	  done; \
 	done; \
+	python3 tests/switch/shared_checks.py judge \
+	  --sharing $(foreach corner,$(SWITCH_CORNERS),$(corner)=$(SWITCH_RUN)/sharing_$(corner).tsv) \
+	  --timing $(foreach corner,$(SWITCH_CORNERS),$(foreach mode,$(MODES),$(corner)=$(SWITCH_RUN)/registers_$(mode)_$(corner).tsv)) \
+	  || failed=1; \
 	[ $$failed -eq 0 ]
 
 # A copy of the SS delays with the WLAN clock gate's enable 4 ns late, in $(SWITCH_OUT)/fault,

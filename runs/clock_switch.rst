@@ -218,10 +218,15 @@ only the clocks defined, so that no case analysis drops the arcs of the
 branch that is off. The whole bench runs on the whole netlist, and nothing
 is cut.
 
-- The simulator applied every IOPATH entry (1,042,017 at SS) and every
-  timing check (477,040) to all 63,007 cells, and 210,118 of 210,202
-  INTERCONNECT entries. The 84 left over are the wires into the block's own
-  output pins, 0.01 ps each.
+- The simulator applied every IOPATH entry (1,042,017 at SS) to all 63,007
+  cells, and 210,118 of 210,202 INTERCONNECT entries. The 84 left over are
+  the wires into the block's own output pins, 0.01 ps each.
+- It annotated all 477,040 timing checks, but a check with a negative limit
+  is applied on delayed copies of the cell's pins. At SS 59,217 checks
+  (42,573 at FF) share a copy that is delayed further than their own limit
+  needs, and 11,303 cannot be met together with the other checks of their
+  pin. What these leave unchecked was measured, as described under timing
+  checks with negative limits below.
 - The kit's clock gate model with its timing is used, and the memories are
   the models of ``sim/``, timed at their pins from the SDF file.
 - The run starts the flops from random values, as the sign-off command's
@@ -305,6 +310,189 @@ quiet for only 4 ``clk_core`` edges. The sign-off command's fault check
 repeats this on every run. The testbench's own model compare did not catch
 that fault, so the probe is what guards it.
 
+Timing checks with negative limits
+----------------------------------
+
+The kit's flops and clock gates store from delayed copies of their data and
+clock pins, and the simulator delays these copies so that setup and hold
+limits below zero can be checked (IEEE 1800, section 31.9). Each copy has
+one delay for a rising and one for a falling edge, and serves every check
+of its pin and edge, the unconditional one and those under a condition of
+the other pins. The most negative hold sets the delay, so the other checks
+of that pin and edge sit on a copy delayed further than their own limit
+needs. The simulator's summary counts these, and we call them looser. Where
+the checks of one pin cannot all be met by one delay, the simulator counts
+the check as infeasible and raises its negative hold to zero.
+
+We classified the simulator's counts by annotating each group of registers
+alone, and each data pin and edge of a group alone, from the run's SDF
+file and reading back its summary. The groups add up exactly to the counts
+of the switch run at both corners. The memories have no negative limits
+and take no part.
+
+To see what the checks leave unchecked we swept every data pin of every
+kit register against its clock, from 100 ps before to 100 ps after the
+edge in 1 ps steps, under each condition of the other pins, with the
+run's own timing checks, and compared the flagged offsets with each
+check's window of the SDF file. A point within 1 ps of a limit is left
+out, because the simulator's 1 ps grid rounds the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Kind
+     - Count SS / FF
+     - What it leaves unchecked
+     - How it is covered
+   * - Scan flops, SDFHx1 and SDFHx2 (11,251)
+     - looser
+     - 58,937 / 42,437
+     - nothing
+     - swept windows flagged in full
+   * - Scan flops
+     - infeasible
+     - 11,251 / 11,251
+     - nothing, the window is wider
+     - swept windows flagged in full
+   * - Synchronizer stages on scan flops (50)
+     - looser, infeasible
+     - 270 / 132, 50 / 50
+     - nothing
+     - swept windows flagged in full
+   * - Port registers ``op_ready_q``, ``sym_valid_q``
+     - looser
+     - 10 / 4
+     - nothing
+     - swept windows flagged in full, and the timer meets D and SI
+   * - Port registers
+     - infeasible
+     - 2 / 2
+     - nothing, the window is wider
+     - swept windows flagged in full; SE is held in every mode and in the run
+   * - Switch flops (15) and synchronizers (12), DFFHQNx1, and switch clock
+       gates (3), ICGx2
+     - none
+     - 0 / 0
+     - nothing
+     - swept windows flagged in full, and the timer meets every pin that moves
+   * - Other clock gates (35), ICGx2, and reset synchronizers (10),
+       DFFASRHQNx1
+     - none
+     - 0 / 0
+     - nothing
+     - swept windows flagged in full
+
+The looser checks are the negative holds of the rising D, SE and SI edges,
+and a few falling ones, that share their copy with a more negative hold of
+the same pin under another condition. Annotated pin by pin at SS, the scan
+flops give 22,054 on the rising D edge, 20,060 on the rising SE edge,
+20,339 on the rising SI edge and under 600 on each falling edge. These
+counts add up to more than the whole group, because the pins also share the
+delayed clock. From the SDF limits the copy is delayed further than a
+looser check needs by 2.5 ps on D, 16.3 ps on SE and 1.7 ps on SI at the
+median at SS (at most 22.4 ps), and by 2.3, 8.9 and 2.0 ps at FF. The
+check's window moves with the copy, so the window itself stays at the
+SDF limits, which is what the sweep shows.
+
+The infeasible check is one per scan flop, on the scan enable under D high
+and SI low. At ``op_ready_q`` its falling edge has a hold of -59.0 ps, which
+needs the SE copy delayed by more than the 28.5 ps setup of the falling
+edge under D low and SI high allows. With its hold raised to zero the check
+flags from its setup to the clock edge, so it flags more than its window,
+never less. The sweep found such extra flags on SE under D high and SI low
+only, up to 26 ps beyond every window at SS and 8 ps at FF. The scan enable
+is held low for the whole switch run, so they cannot fire there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep of every kit register (11,378)
+     - SS
+     - FF
+   * - Points of a check's window that it did not flag
+     - 0
+     - 0
+   * - Registers with flags beyond every window (SE under D high, SI low)
+     - 1,222 rising, 556 falling
+     - 2,738 rising, 1 falling
+
+The checks of the switch and of the port registers are timed a second time
+by the timer. Every input pin of the 32 registers that is not a clock pin
+is reported in each mode at SS and FF, on the extracted parasitics of the
+hand-off views and again on the run's own SDF file. The worst slacks over
+the modes on the extracted parasitics were as follows (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Setup SS
+     - Setup FF
+     - Hold SS
+     - Hold FF
+   * - ``op_ready_q`` D
+     - 91.0
+     - 313.5
+     - 92.9
+     - 34.6
+   * - ``op_ready_q`` SI
+     - 750.9
+     - 819.4
+     - 65.7
+     - 22.2
+   * - ``sym_valid_q`` D
+     - 88.0
+     - 266.9
+     - 87.2
+     - 26.7
+   * - ``sym_valid_q`` SI
+     - 657.1
+     - 777.3
+     - 95.1
+     - 37.0
+   * - ``u_gate_wl`` ENA
+     - 571.0
+     - 721.0
+     - 208.6
+     - 102.9
+   * - ``u_gate_cl`` ENA
+     - 975.0
+     - 1,115.7
+     - 187.4
+     - 93.2
+   * - Switch flops and synchronizers, worst D
+     - 558.1
+     - 729.1
+     - 49.0
+     - 16.6
+
+On the run's own SDF file the worst slacks of this table differ by at most
+10 ps. SE of both port registers, SE of the three switch clock gates and
+ENA of ``u_gate_scan`` are constant in every mode, and the first stages of the
+switch's synchronizers have no hold check, as their crossings are bounded.
+
+``make switch-delays`` prints the classification and times the 32 registers
+on the run's SDF file in every mode, which adds about a minute a corner. It
+fails where a watched pin misses setup or hold, or where a group of the
+switch or the port registers has a looser or infeasible check on a pin that
+moves and that the timer does not meet. On the release database both
+corners passed. Two bad inputs were tried:
+
+- The planted fault of the WLAN gate's enable, 4 ns late, fails the timer
+  at ``u_gate_wl`` ENA with a setup slack of -3,618 ps in both functional
+  modes, beside the probe's errors.
+- A copy of the SS delays in which the setup limits of D at both port
+  registers and of ENA at ``u_gate_wl`` were raised to 800 ps, tried by hand
+  and not kept. The simulator flagged 2,537 setup violations at
+  ``op_ready_q``, 622 at ``sym_valid_q`` and 2 at ``u_gate_wl``, and the timer
+  gave -676 and -680 ps at the port registers in wlan. Both failed the run.
+
+The sweep was also seen to fail. With the rising D check taken out of a
+copy of the flop model that the switch uses, all 27 switch flops and
+synchronizers were reported with 8 to 15 ps of their rising D window
+unchecked.
+
 Commands
 --------
 
@@ -315,6 +503,11 @@ Commands
 - Switch with the layout's delays: ``make switch-delays`` (logs in
   ``build/switch/switch_slow.log`` and ``switch_fast.log``).
 - Clock gate enables and pulse widths: ``make paths``.
+- Classification of the checks with negative limits and the timing of the
+  switch and port registers: part of ``make switch-delays`` (tables in the
+  run folder, ``sharing_CORNER.tsv`` and ``registers_MODE_CORNER.tsv``).
+- Sweep of the check windows of every kit register, about 10 minutes a
+  corner: ``tools/delay_windows.py`` on the run's SDF file and cell models.
 
 Not checked
 -----------
@@ -325,3 +518,9 @@ Not checked
   and the run with delays measures phases with its own probe.
 - The run with delays switches once each way, in ``+test=switch`` only.
   The stress cases ran at zero delay only.
+- The timer never times the scan enable into the port registers, because
+  every mode holds it by case analysis. Their SE checks, one of them
+  infeasible, rest on the sweep and on the testbench holding ``scan_en``
+  low.
+- The sweep steps 1 ps and leaves out the 1 ps next to each limit. It is
+  not part of ``make switch-delays``.

@@ -478,3 +478,199 @@ The clock switch results are in the run record on the clock switch, with the
 switch times, the shortest ``clk_core`` phases and the quiet-port assertions
 of the testbench's switch runs and the switch simulated on the final netlist
 with the layout's delays.
+
+The derivative bbrx24
+---------------------
+
+``bbrx24`` is the same block with 24-tap correlators (``TAPS`` = 24), built
+with ``CONFIG=bbrx24`` into ``build/bbrx24``. Its ports, pin order, clocks,
+modes, port budgets, resets, clock switch, configuration update and scan
+ports are those of ``bbrx``, and its top module is also ``bbrx``, so the
+views keep the same file names (``make views CONFIG=bbrx24`` writes them to
+``build/bbrx24/views``, with the same corners and omissions as above). Its
+register map is the same, with the longer code register described in
+*BBRX interface*.
+
+The outline is the same L, 230.904 x 153.9 um with a 115.452 x 76.95 um notch
+at the north-east corner. The pins keep their edges and order. Those on the
+south edge keep their places, those on the notch edges move with the notch
+corner by (3.672, 2.43) um, and the operation and AHB-Lite pins spread over
+the slightly longer halves of the west edge. The LEF abstract of
+``bbrx24`` gives every pin's place.
+
+The mean latency at the 167 port registers, from the synthesizer pin and
+without derates, from the clock check of ``make signoff CONFIG=bbrx24`` on
+the final database with extracted parasitics (first whole run of
+``bbrx24``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``wlan`` (from ``clk_wl``)
+     - ``cellular`` (from ``clk_cl``)
+     - Largest difference at one register
+   * - SS
+     - 230.1 ps
+     - 231.1 ps
+     - 1.1 ps
+   * - TT
+     - 176.1 ps
+     - 176.9 ps
+     - 0.8 ps
+   * - FF
+     - 147.3 ps
+     - 148.1 ps
+     - 0.8 ps
+
+The worst slack of each interface on the final database of ``bbrx24``, with
+extracted parasitics, comes from ``make paths CONFIG=bbrx24`` on the same
+database.
+
+.. list-table:: bbrx24, worst slack at SS, setup / hold (ps)
+   :header-rows: 1
+
+   * - Interface
+     - ``wlan``
+     - ``cellular``
+     - ``shift``
+   * - operation port in
+     - 74.5 / 69.4
+     - 281.0 / 67.9
+     - 5,300.7 / 64.9
+   * - operation port out (``op_ready``)
+     - 99.8 / 136.8
+     - 326.0 / 124.8
+     - 5,284.3 / 124.7
+   * - soft symbols out
+     - 96.7 / 107.1
+     - 323.0 / 98.9
+     - 5,281.2 / 98.9
+   * - soft symbols in (``sym_ready``)
+     - 37.6 / 73.7
+     - 244.1 / 72.2
+     - 5,263.8 / 69.2
+   * - AHB-Lite in
+     - 1,476.8 / 73.2
+     - 1,476.8 / 73.2
+     - 5,082.4 / 56.2
+   * - AHB-Lite out
+     - 731.3 / 243.2
+     - 731.3 / 243.2
+     - 4,320.2 / 214.7
+   * - sample port
+     - 10,275.6 / 11,345.7
+     - 30,193.1 / 32,534.2
+     - 5,120.5 / 97.4
+   * - ``core_rst_n`` (recovery)
+     - 865.8 / none
+     - 1,258.8 / none
+     - 865.8 / none
+   * - ``scan_in``
+     - 5,703.8 / none
+     - 5,703.8 / none
+     - 5,359.3 / 20.6
+   * - ``scan_out``
+     - 5,583.2 / none
+     - 5,583.2 / none
+     - 5,278.3 / 104.9
+
+.. list-table:: bbrx24, worst slack at TT, setup / hold (ps)
+   :header-rows: 1
+
+   * - Interface
+     - ``wlan``
+     - ``cellular``
+     - ``shift``
+   * - operation port in
+     - 190.9 / 40.9
+     - 399.1 / 41.1
+     - 5,422.1 / 41.3
+   * - operation port out (``op_ready``)
+     - 218.7 / 78.0
+     - 446.7 / 77.9
+     - 5,397.8 / 70.9
+   * - soft symbols out
+     - 215.9 / 60.6
+     - 443.8 / 60.6
+     - 5,395.0 / 53.6
+   * - soft symbols in (``sym_ready``)
+     - 169.5 / 45.1
+     - 377.7 / 45.3
+     - 5,400.8 / 45.5
+   * - AHB-Lite in
+     - 1,670.5 / 44.5
+     - 1,670.5 / 44.5
+     - 5,281.5 / 34.3
+   * - AHB-Lite out
+     - 1,185.6 / 162.4
+     - 1,185.6 / 162.4
+     - 4,801.6 / 162.9
+   * - sample port
+     - 10,418.9 / 11,341.2
+     - 30,336.4 / 32,529.7
+     - 5,309.5 / 67.5
+   * - ``core_rst_n`` (recovery)
+     - 879.9 / none
+     - 1,272.9 / none
+     - 879.9 / none
+   * - ``scan_in``
+     - 5,806.6 / none
+     - 5,806.6 / none
+     - 5,475.7 / 14.6
+   * - ``scan_out``
+     - 5,728.5 / none
+     - 5,728.5 / none
+     - 5,404.7 / 58.7
+
+.. list-table:: bbrx24, worst slack at FF, setup / hold (ps)
+   :header-rows: 1
+
+   * - Interface
+     - ``wlan``
+     - ``cellular``
+     - ``shift``
+   * - operation port in
+     - 252.0 / 25.0
+     - 461.0 / 26.1
+     - 5,481.9 / 24.0
+   * - operation port out (``op_ready``)
+     - 285.8 / 51.4
+     - 514.7 / 57.3
+     - 5,471.9 / 51.3
+   * - soft symbols out
+     - 283.2 / 39.6
+     - 512.1 / 52.2
+     - 5,469.2 / 39.6
+   * - soft symbols in (``sym_ready``)
+     - 238.8 / 28.1
+     - 447.9 / 29.1
+     - 5,468.8 / 27.1
+   * - AHB-Lite in
+     - 1,774.3 / 27.8
+     - 1,774.3 / 27.8
+     - 5,385.1 / 19.1
+   * - AHB-Lite out
+     - 1,434.3 / 120.6
+     - 1,434.3 / 120.6
+     - 5,037.6 / 97.8
+   * - sample port
+     - 10,497.7 / 11,334.6
+     - 30,415.2 / 32,523.1
+     - 5,409.9 / 44.1
+   * - ``core_rst_n`` (recovery)
+     - 887.6 / none
+     - 1,280.6 / none
+     - 887.6 / none
+   * - ``scan_in``
+     - 5,863.6 / none
+     - 5,863.6 / none
+     - 5,537.1 / 8.1
+   * - ``scan_out``
+     - 5,811.7 / none
+     - 5,811.7 / none
+     - 5,507.9 / 43.7
+
+The chains of ``bbrx24`` are 16 as in ``bbrx``: chain 6 holds the 602 flops
+of ``hclk``, chain 9 the 40 of ``clk_smp``, and the other fourteen 877 or
+878 flops of ``clk_core`` each (12,928 flops in all).

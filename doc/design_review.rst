@@ -9,7 +9,9 @@ changes (L), and budgets (B). The plan was fixed as stated below, and
 *BBRX specification* is the fixed plan.
 
 Findings P1 to P5 came later, from reading the plan against the requirements.
-They are settled in *BBRX interface*.
+They are settled in *BBRX interface*. Findings D1 to D5 came from the same
+kind of review of the derivative ``bbrx24`` (``TAPS`` = 24), before its
+outline was fixed.
 
 The last column names the testbench run (by its ``+test=`` plusarg) or the
 flow run that covers each finding, with its result. Every testbench run
@@ -207,3 +209,63 @@ the architecture gets the same review.
      - An update starts by itself after either reset ends. After a core
        reset ``op_ready`` stays low and the trigger idle until it lands.
      - ``+test=resets`` (passes)
+   * - D1
+     - The arm sweep of ``acquire_wlan`` uses ``TAPS``/2 passes with the arm
+       written at a fixed time. At 24 taps (12 passes) the arm lands about 4
+       cycles before the last pass, so trial 0 syncs on phase 7 or 8 and the
+       check for ``passes`` + 1 fails. The sweep had only run at 16.
+     - high
+     - Every bench run is checked at 24 taps, and a run whose timing was
+       worked out at 16 is reworked so that it tests the same case at either
+       size, never loosened.
+     - all eleven bench runs at ``TAPS`` 24, bit-exact to the model, in the
+       sign-off of ``bbrx24`` (pass at ``TAPS`` 16 and 24 in the sign-off bench and in four-state
+       simulation; the sweep's first arm lands 4 cycles after the last pass
+       at either size)
+   * - D2
+     - At 24 taps a three-segment dwell sums 72 terms of up to 1024, so its
+       square reaches 5.4e9, above 2^32. The bench's three-segment dwell used
+       amplitude 100, coverage excluded the saturating line as needing 22
+       taps or more, and the model's saturation was never compared with the
+       RTL.
+     - medium
+     - The saturation is driven at 24 taps (three segments at a large
+       amplitude, checking peak magnitude, peak information and sync index),
+       and the exclusion is left out of the configuration of ``bbrx24``.
+     - a three-segment dwell at full amplitude in ``+test=acquire_cell``,
+       coverage of ``bbrx24`` without the exclusion (at 24 taps the peak reads ``0xFFFFFFFF`` at phase 48 as in the
+       model, and at 16 it stays below 2^32; branch coverage of ``bbrx24``
+       100% without the exclusion; an RTL copy that wraps instead of
+       saturating fails the run)
+   * - D3
+     - The IR estimate scaled the VSS worst (in the bank block) by the
+       block-average 7%. The VDD worst (1.65%) is at the FIFO macro in the
+       south-east quarter with two VDD bumps, where the matched filter grows
+       by about 23% in cells and its trees by half, so the local drop can
+       pass 2%.
+     - medium
+     - The drop is estimated from the power of ``bbrx`` by unit before the
+       outline is fixed, and the grid over that quarter is made denser if it
+       nears 2%.
+     - estimate in the outline's run record (1.75% VDD in the quarter, grid
+       kept), then the ir check of the ``bbrx24`` sign-off with the stated
+       sources (1.85% VDD at the FIFO macro, 1.60% VSS, first whole run)
+   * - D4
+     - Sizing the outline for 53% at first placement ends near 54.7% on the
+       final layout, since release 1.0 grew from 50.9% placed to 52.5% final.
+     - medium
+     - Size for 53% final, about 51.3% at placement.
+     - the floorplan check on the final DEF of ``bbrx24`` (51.6% placed,
+       52.9% final over an L core of 25,825.6 um², outline 230.904 x
+       153.9 um)
+   * - D5
+     - The named timing fixes (a carry-save second stage in the shared
+       correlator, SLVT in the shared repair script, a pipeline stage) would
+       change the netlist and DEF of ``bbrx``, which release 1.0 fixes.
+     - medium
+     - Changes for the derivative alone go into flow settings that only
+       ``bbrx24`` reads or RTL that only ``TAPS`` above 16 elaborates. None
+       was needed: the second tree stage kept +46.0 ps at placement.
+     - ``bbrx`` rebuilt with the shared scripts: the synthesized netlist and
+       the final DEF have the sha256 of release 1.0 (from a clean clone: synthesized netlist and final DEF equal to
+       release 1.0's by sha256)

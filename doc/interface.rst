@@ -4,7 +4,9 @@ BBRX interface
 This note gives what is seen at the ports and registers of BBRX, the dual-mode
 receiver baseband. It is written so that the block can be verified from it.
 Times count in cycles of the clock named for each port. ``TAPS``, the
-correlator length, is 16, so a code holds ``TAPS`` + 49 = 65 chips.
+correlator length, is 16 in ``bbrx`` and 24 in ``bbrx24``, so a code holds
+``TAPS`` + 49 chips, 65 or 73. The rules below hold for both, each with its
+own ``TAPS``.
 
 Ports
 -----
@@ -379,8 +381,8 @@ apply on ``hresetn``.
      - CODE0
      - RW
      - 0
-     - chips of correlator 0, chip 16w + n in bits [2n+1:2n] of word w;
-       chips above 64 are ignored
+     - chips of correlator 0, chip 16w + n in bits [2n+1:2n] of word w
+       (w = 0 to 4)
    * - 0x120 to 0x130
      - CODE1
      - RW
@@ -389,6 +391,27 @@ apply on ``hresetn``.
 
 A chip is two bits: bit 0 set makes its I part -1, bit 1 set makes its Q part
 -1, and a clear bit gives +1.
+
+Each code has eight word addresses, of which the five words 0 to 4 exist at
+both lengths. They hold chips 0 to ``TAPS`` + 48. The bits of word 4 above
+the last chip read as zero and ignore writes, and so do the words at 0x114 to
+0x11C and 0x134 to 0x13C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TAPS``
+     - Chips
+     - Bits stored
+     - Word 4 (0x110, 0x130)
+   * - 16
+     - 0 to 64
+     - 130
+     - [1:0], chip 64
+   * - 24
+     - 0 to 72
+     - 146
+     - [17:0], chips 64 to 72
 
 The registers marked core are copies of core state. They are refreshed
 continuously through a holding register and lag the core by a few ``hclk``
@@ -436,15 +459,16 @@ Acquisition
 Correlation
 ~~~~~~~~~~~
 
-The delay line holds the last 4·``TAPS`` sample instants. D[0] is the newest,
-D[4·TAPS - 1] the oldest. Correlator c reads antenna ``MFCTRL[8+c]`` and its
-code chips c_0 to c_64. Pass p of the newest alignment gives
+The delay line holds the last 4·``TAPS`` sample instants (64 or 96). D[0] is
+the newest, D[4·TAPS - 1] the oldest. Correlator c reads antenna
+``MFCTRL[8+c]`` and its code chips c_0 to c_(TAPS+48). Pass p of the newest
+alignment gives
 
    X = sum over k = 0 to TAPS-1 of D[4·(TAPS-1-k)] · conj(c_(p+k))
 
 with I = sum(x_i·c_i + x_q·c_q) and Q = sum(x_q·c_i - x_i·c_q) for each term,
-and the result is I² + Q² as a 32-bit unsigned number. Nothing here rounds or
-saturates.
+and the result is I² + Q² as a 32-bit unsigned number. It is at most
+(``TAPS`` x 1,024)², so nothing here rounds or saturates.
 
 When a sample enters the line, the passes of its interval run in order p = 0
 to P-1, one per cycle for both correlators, where P is the pass count. If two
@@ -455,10 +479,10 @@ passes.
 
 After a core reset, a reset of the sample side or a FIFO overflow, no pass
 runs, no dwell runs and the trigger does not leave the searching state with a
-window until 4·``TAPS`` new samples have entered the line (STATUS bit 4). The
-first results belong to the interval of the 4·``TAPS``-th new sample. Passes
-that a restart drops are not counted in CUTS, and PASSES does not move while
-the line fills.
+window until 4·``TAPS`` new samples (64 or 96) have entered the line (STATUS
+bit 4). The first results belong to the interval of the 4·``TAPS``-th new
+sample. Passes that a restart drops are not counted in CUTS, and PASSES does
+not move while the line fills.
 
 Dwell accumulators
 ~~~~~~~~~~~~~~~~~~
@@ -467,12 +491,17 @@ With S dwell segments (2 or 3), a code of S·``TAPS`` chips is accumulated
 coherently. When pass 0 of correlator c in interval s reaches THR1 and one of
 its eight accumulators is free, the lowest free one starts with that pass's
 complex sum. At interval s + 4·TAPS·m (m = 1 to S-1) it adds the complex sum
-of pass TAPS·m. After the last segment its I² + Q², saturated to 32 bits, is
-sent to the trigger as a dwell result with sample index s + 4·TAPS·(S-1) and
-code phase TAPS·(S-1), and the accumulator is free again. If the pass that it
+of pass TAPS·m. After the last segment it sends min(I² + Q², 0xFFFFFFFF) to
+the trigger as a dwell result with sample index s + 4·TAPS·(S-1) and code
+phase TAPS·(S-1), and the accumulator is free again. If the pass that it
 needs does not run (a cut, or P too small), the accumulator is freed without
 a result. S is read at each segment, so a dwell that is running when S is
 lowered ends at its next segment.
+
+The accumulated sum has a magnitude of at most 3 x ``TAPS`` x 1,024, so only
+a three-segment dwell at 22 taps or more can saturate. At 24 taps one does
+when it meets a matched code whose samples have I and Q of magnitude 456 or
+more, since 144 x 456 exceeds 65,536. At 16 taps no dwell saturates.
 
 Trigger
 ~~~~~~~

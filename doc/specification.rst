@@ -82,16 +82,33 @@ Units
 -----
 
 ``TAPS`` (in ``bbrx_pkg``) is the correlator length and the parameter that
-moves size most. It was planned at 24 and is accepted from 16 to 32, and it
-is set once from the first synthesis to come nearest 50,000 cells. The first
-synthesis gave 56,487 cells at 24 and 52,606 at 16, so ``TAPS`` is 16 (see
-the run record on sizing). The cell counts below are the plan's estimates
-for ``TAPS`` = 24; the measured ones are in that record.
+moves size most. It was planned at 24 and is accepted from 16 to 32. The
+first synthesis gave 52,606 cells at 16 and 56,487 at 24 (see the run record
+on sizing). We build the same RTL at two lengths, and one setting chooses
+between them: ``bbrx_pkg`` takes ``TAPS`` from the macro ``BBRX_TAPS``, 16
+when it is not defined, and the build gives that macro to synthesis,
+simulation, equivalence and the layout alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - ``TAPS``
+     - Correlations per core cycle
+     - Complex taps per core cycle
+   * - ``bbrx`` (release 1.0)
+     - 16
+     - 2
+     - 32
+   * - ``bbrx24``
+     - 24
+     - 2
+     - 48
 
 The requirements state the sustained rate as two 24-tap complex correlations
-per core cycle. With ``TAPS`` = 16 each correlation is 16 taps long, so the
-block sustains two 16-tap correlations (32 complex taps) per core cycle. The
-24-tap rate needs ``TAPS`` = 24, which synthesized to 56,487 cells.
+per core cycle, which ``bbrx24`` meets. ``bbrx`` sustains two 16-tap
+correlations per core cycle. The cell counts below are the plan's estimates
+for ``TAPS`` = 24; the measured ones are in the run record on sizing.
 
 .. list-table::
    :header-rows: 1
@@ -179,18 +196,19 @@ overflow flag.
 Matched-filter bank
 ~~~~~~~~~~~~~~~~~~~
 
-The delay line holds the last 4·``TAPS`` sample instants of both antennas,
-which is ``TAPS`` chips at four samples per chip (64 entries). It
-shifts once for each sample that the ingest delivers, behind its own clock
-gate, and each new sample is a new alignment.
+The delay line spans the last 4·``TAPS`` sample instants of both antennas,
+which is ``TAPS`` chips at four samples per chip. It shifts once for each
+sample that the ingest delivers, behind its own clock gate, and each new
+sample is a new alignment. The three oldest instants are never read, so the
+line stores 4·(``TAPS`` - 1) + 1 of them.
 
 Each of the two correlators reads every fourth entry of one antenna, chosen
 by ``MFCTRL``. Its adder trees therefore take operands from the whole length
-of the line. A tap is ±1±j, so a term is a sign choice and a swap of I and Q,
-and no multiplier is needed. A term lies within ±1,024, so the I and Q sums of
-up to 32 terms fit in 16 bits.
+of the line, in groups of eight taps. A tap is ±1±j, so a term is a sign
+choice and a swap of I and Q, and no multiplier is needed. A term has a
+magnitude of at most 1,024, and so has each of its I and Q parts.
 
-The code registers hold ``TAPS`` + 49 = 65 chips for each correlator, the
+The code registers hold ``TAPS`` + 49 chips for each correlator, the
 core-side copy of ``CODE0`` and ``CODE1``. A working code window of the same
 length is loaded from the code register when an interval starts and shifts by
 one chip for each pass. The taps read its lowest ``TAPS`` chips, so pass p sees
@@ -211,19 +229,77 @@ exact rule is in *BBRX interface*, section Correlation.
 A code longer than ``TAPS`` chips accumulates coherently in up to eight dwell
 accumulators per correlator, each adding the pass that meets the next ``TAPS``
 chips of the code as they enter the line. Start, segment and release rules are
-in *BBRX interface*, section Dwell accumulators. Three segments of 16-bit sums
-need 18 bits each for I and Q.
+in *BBRX interface*, section Dwell accumulators.
 
-The magnitude squared of a pass is at most 2 x (32 x 1,024)² = 2^31 at the
-largest accepted ``TAPS``, so it fits 32 bits unsigned and needs no
-saturation. A three-segment dwell can exceed 32 bits, so its result
-saturates. The adder trees and the squares are each pipelined in at least two
-stages. Each result goes to the trigger with its sample index, code phase and
+A pass sum reaches at most ``TAPS`` x 1,024 in I, in Q and in magnitude, and
+a three-segment dwell three times that. The sums are held in ``SUM_W`` and
+``DWELL_W`` bits with sign (table below). The magnitude squared of a pass, at
+most (32 x 1,024)² = 2^30 at the largest accepted ``TAPS``, fits 32 bits
+unsigned and is never saturated. The magnitude squared of a dwell saturates to
+0xFFFFFFFF when it reaches 2^32. That needs a three-segment dwell of 22 taps
+or more, so ``bbrx`` never saturates and ``bbrx24`` does on a strong, well
+aligned code.
+
+.. list-table:: Sizes that follow the correlator length
+   :header-rows: 1
+
+   * - Item
+     - Rule
+     - ``TAPS`` = 16
+     - ``TAPS`` = 24
+   * - delay line span, sample instants
+     - 4·``TAPS``
+     - 64
+     - 96
+   * - delay line entries stored
+     - 4·(``TAPS`` - 1) + 1
+     - 61
+     - 93
+   * - new samples before the first result
+     - 4·``TAPS``
+     - 64
+     - 96
+   * - chips in each code register
+     - ``TAPS`` + 49
+     - 65
+     - 73
+   * - code register bits stored, of five words (160 bits)
+     - 2·(``TAPS`` + 49)
+     - 130
+     - 146
+   * - groups of eight taps in each adder tree
+     - ``TAPS`` / 8
+     - 2
+     - 3
+   * - largest pass sum (I or Q)
+     - ``TAPS`` x 1,024
+     - 16,384
+     - 24,576
+   * - ``SUM_W``, pass sum width with sign
+     - bits for ``TAPS`` x 1,024
+     - 16
+     - 16
+   * - largest three-segment dwell sum (I or Q)
+     - 3 x ``TAPS`` x 1,024
+     - 49,152
+     - 73,728
+   * - ``DWELL_W``, dwell sum width with sign
+     - bits for 3 x ``TAPS`` x 1,024
+     - 17
+     - 18
+   * - largest dwell magnitude squared before saturation
+     - (3 x ``TAPS`` x 1,024)²
+     - 2.42e9
+     - 5.44e9, saturates
+
+The adder trees and the squares are each pipelined in at least two stages.
+Each result goes to the trigger with its sample index, code phase and
 correlator.
 
 After a core reset, a sample-side reset or a FIFO overflow, the bank keeps
 the trigger disarmed and its accumulators clear until the line holds only new
-samples, so no result mixes old and new samples or reads unknown ones.
+samples (4·``TAPS`` of them), so no result mixes old and new samples or reads
+unknown ones.
 
 Trigger
 ~~~~~~~
@@ -235,10 +311,10 @@ the strongest result inside it is kept with its sample index and code phase,
 and at the window's end the peak is tested against the second threshold.
 
 On sync the trigger gives a code-aligned sync index, the peak index less four
-times the code phase. A 65-chip code peaks in several passes, and pass p peaks
-4p samples after pass 0, so a delay counted from the raw peak index would move
-the stored block by up to 196 samples (pass 49) with whichever pass won. The rules are in
-*BBRX interface*, section Trigger.
+times the code phase. A code of ``TAPS`` + 49 chips peaks in several passes,
+and pass p peaks 4p samples after pass 0, so a delay counted from the raw peak
+index would move the stored block by up to 196 samples (pass 49) with
+whichever pass won. The rules are in *BBRX interface*, section Trigger.
 
 Store unit
 ~~~~~~~~~~
@@ -795,9 +871,10 @@ model. Each run is chosen by a plusarg.
      - Checks
    * - ``+test=workload``
      - WLAN at exactly 25 core cycles per sample, store unit writing. Prints
-       ``FIGURE vector_ops_per_cycle`` and ``FIGURE correlations_per_cycle``
-       over whole sample intervals in steady state, and gives the activity
-       for power
+       ``FIGURE vector_ops_per_cycle``, ``FIGURE correlations_per_cycle``
+       and ``FIGURE complex_taps_per_cycle`` (the correlations times
+       ``TAPS``) over whole sample intervals in steady state, and gives the
+       activity for power
    * - ``+test=workload_cell``
      - the same in cellular at 50 passes
    * - ``+test=switch``
@@ -808,10 +885,13 @@ model. Each run is chosen by a plusarg.
    * - ``+test=switch_stress``
      - back-to-back select writes, each reset in mid-switch, minimum phase
    * - ``+test=acquire_wlan``
-     - acquisition of a Barker-spread preamble, trigger, store delay
+     - acquisition of a Barker-spread preamble, trigger, store delay, two
+       dwell segments, an arm swept across the ``TAPS``/2 passes of one
+       sample
    * - ``+test=acquire_cell``
-     - acquisition of a 65-chip pilot segment with dwell, code-aligned sync
-       index
+     - acquisition of a pilot segment of ``TAPS`` + 49 chips, dwells of two
+       and three segments, code-aligned sync index, and a three-segment dwell
+       at full scale that saturates at 24 taps and stays below 2^32 at 16
    * - ``+test=resets``
      - each reset alone in mid-traffic, an access in the first cycle after
        each ends, the configuration update after each
@@ -828,7 +908,9 @@ model. Each run is chosen by a plusarg.
 
 Sign-off holds the printed figures to the specification's goals, at least
 1.0 vector operation and 2.0 correlations per core cycle, and a switch of at
-most 7.812 ns each way.
+most 7.812 ns each way. For ``bbrx24`` it also holds the complex taps per core
+cycle to at least 48 in each mode. The testbench and the model take ``TAPS``
+from ``bbrx_pkg``, and every run passes at both lengths.
 
 Beside the testbench, the project runs a scan shift simulation through each
 chain and a short four-state simulation in which no control output is unknown

@@ -969,6 +969,7 @@ module bbrx_tb;
     longint nops;
     real vector_rate;
     real correlation_rate;
+    real tap_rate;
     string suffix = cellular ? "_cell" : "";
 
     smp_mode = SMP_OFF;
@@ -1014,8 +1015,10 @@ module bbrx_tb;
     measure_intervals(intervals, passes, cuts, cycles, operations, nops);
     vector_rate = real'(operations - nops) / real'(cycles);
     correlation_rate = 2.0 * real'(passes) / real'(cycles);
+    tap_rate = 2.0 * real'(passes) * TAPS / real'(cycles);
     $display("FIGURE vector_ops_per_cycle%s %0.4f", suffix, vector_rate);
     $display("FIGURE correlations_per_cycle%s %0.4f", suffix, correlation_rate);
+    $display("FIGURE complex_taps_per_cycle%s %0.4f", suffix, tap_rate);
     note($sformatf("window of %0d cycles: %0d operations (%0d NOP), %0d passes, %0d sample loads so far", cycles,
                    operations, nops, passes, u_seq.sample_loads));
     check(nops == 0, $sformatf("workload: %0d NOPs in the measured window", nops));
@@ -1495,9 +1498,14 @@ module bbrx_tb;
   // Every trial sends one sample, whose passes fall in strength from pass 0 on, and writes an arm at
   // the same hclk phase. The sample comes one clk_wl period later in each trial, so the arm lands one
   // pass earlier each time, and the first pass that the trigger takes after it shows where it landed.
+  // The arm reaches the trigger at the same time in every trial, whatever TAPS is. A sample taken 43
+  // clk_wl periods into the trial has its pass 0 there, so the first trial takes its sample passes + 3
+  // periods earlier, which puts the arm 4 cycles after its last pass at any pass count.
   task automatic arm_sweep();
     int passes = TAPS / 2;
     int trials = passes + 10;
+    int meet_edge = 43;                     // sample edge whose pass 0 meets the arm
+    int first_edge = meet_edge - (passes + 3);
     string listing = "";
     longint wl_ps = longint'(2000.0 * half_wl);
     longint common_ps = wl_ps;
@@ -1518,7 +1526,7 @@ module bbrx_tb;
 
     // pass p of a constant line gives I = 200 (TAPS - 2p) on correlator 0 and nothing on correlator 1
     for (int n = 0; n < CODE_CHIPS; n++) ramp.push_back((n < TAPS) ? 2'b00 : 2'b11);
-    for (int n = 0; n < 64; n++) flat.push_back(2'b00);
+    for (int n = 0; n < (LINE + 2 + trials) / 4 + 1; n++) flat.push_back(2'b00);
     write_codes(ramp, ramp);
     reg_write(REG_MFCTRL, mfctrl(passes, 0, 1, 0));
     reg_write(REG_THR1, 1);
@@ -1575,7 +1583,7 @@ module bbrx_tb;
           reg_write(REG_CTRL, 32'h1);
         end
         begin
-          #((24 + passes + k) * wl_ps / 1000.0 + 0.1);
+          #((first_edge + k) * wl_ps / 1000.0 + 0.1);
           clk_smp = 1;
           #10.0;
           clk_smp = 0;
@@ -1724,6 +1732,33 @@ module bbrx_tb;
       check_aligned("cellular dwell", start);
       check(model.acquisition.peak.dwell && model.acquisition.peak.phase == 2 * TAPS,
             $sformatf("cellular dwell: the model peak is not a dwell result of phase %0d", 2 * TAPS));
+      end_burst();
+
+      // The same dwell at full scale. Each matching term adds 2 x 511 less the noise to I, so three
+      // segments of 24 taps pass 65,536 in I and the dwell result saturates, while 16 taps stay below
+      // 2^32 even at 1,024 a term. The thresholds follow the square of the amplitude. A wrapped square
+      // would fall below THR2, and no single pass reaches it.
+      begin
+        real scale = (511.0 / 100.0) ** 2;
+        longint least = 6 * TAPS * (511 - noise_amplitude);
+        longint most = 3 * TAPS * 1024;
+        reg_write(REG_THR1, of_full(0.4 * scale));
+        reg_write(REG_THR2, of_full(3.0 * scale));
+        arm_paused();
+        start = model.acquisition.next_index + 8;
+        start_burst(chips, 2'b01, start, 511);
+        poll_state(3, 40000.0, "cellular dwell at full scale");
+        check_sync("cellular dwell at full scale");
+        check_aligned("cellular dwell at full scale", start);
+        check(model.acquisition.peak.dwell && model.acquisition.peak.phase == 2 * TAPS,
+              $sformatf("cellular dwell at full scale: the model peak is not a dwell result of phase %0d", 2 * TAPS));
+        if (least * least > 64'hFFFF_FFFF)
+          check(model.acquisition.peak.mag == 32'hFFFF_FFFF, "cellular dwell at full scale: the model peak is not saturated");
+        if (most * most <= 64'hFFFF_FFFF)
+          check(model.acquisition.peak.mag != 32'hFFFF_FFFF, "cellular dwell at full scale: the model peak is saturated");
+        end_burst();
+        reg_write(REG_THR1, of_full(0.4));
+      end
     end
     check(model.acquisition.dwell_results >= 4, $sformatf("cellular dwell: %0d dwell results", model.acquisition.dwell_results));
     pause_samples();
@@ -2362,7 +2397,8 @@ module bbrx_tb;
     foreach (patterns[p])
       for (int k = 0; k < 10; k++) begin
         reg_write(addresses[k], patterns[p] ^ (32'h0101_0101 * k));
-        read_expect(addresses[k], patterns[p] ^ (32'h0101_0101 * k), masks[k], "written value");
+        read_expect(addresses[k], (patterns[p] ^ (32'h0101_0101 * k)) & masks[k], (k >= 6) ? 32'hFFFF_FFFF : masks[k],
+                    "written value");
       end
     foreach (addresses[k]) reg_write(addresses[k], resets[k]);
     for (int k = 0; k < CODE_WORDS; k++) begin

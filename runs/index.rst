@@ -85,6 +85,42 @@ Runs
      - 0
      - 9,539 cells (63,129 placed), 33,319.4 um2 die
      - release_1_0
+   * - bbrx24 synthesis, TAPS 24
+     - synthesis
+     - -552 (ideal)
+     - -596,618
+     -
+     -
+     -
+     - 11,761 cells
+     - bbrx24_outline
+   * - bbrx24 trial placement, 231.66 x 154.44 um
+     - detailed placement
+     - +27.2 wlan (ideal clocks)
+     - 0
+     - +24.8 (ideal)
+     -
+     -
+     - 10,265 cells and taps, 51.2% of L core
+     - bbrx24_outline
+   * - bbrx24 placement, 230.904 x 153.9 um
+     - detailed placement
+     - +29.3 wlan, +309.6 cellular (ideal clocks)
+     - 0
+     - +22.7 (ideal)
+     -
+     -
+     - 10,275 cells and taps, 51.6% of L core
+     - bbrx24_outline
+   * - bbrx24 route 1, first whole sign-off
+     - GDS, whole sign-off (goals, faults, record failed)
+     - +29.9 wlan, +245.0 cellular, +718.3 shift (SS, extracted)
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 10,486 cells (67,106 placed), 52.9% of L core
+     - bbrx24_signoff_1
    * - clock switch, RTL and final netlist with delays
      - simulation
      -

@@ -1,4 +1,6 @@
 name,figure,value
+bbrx,bench_complex_taps_per_cycle,32
+bbrx,bench_complex_taps_per_cycle_cell,32
 bbrx,bench_correlations_per_cycle,2
 bbrx,bench_correlations_per_cycle_cell,2
 bbrx,bench_correlations_per_cycle_jitter,2
@@ -23,3 +25,29 @@ bbrx,setup_slack_ns,0.042657
 bbrx,synth_cells,55127
 bbrx,timed_endpoints,69371
 bbrx,wire_length_um,485362
+bbrx24,bench_complex_taps_per_cycle,48
+bbrx24,bench_complex_taps_per_cycle_cell,48
+bbrx24,bench_correlations_per_cycle,2
+bbrx24,bench_correlations_per_cycle_cell,2
+bbrx24,bench_correlations_per_cycle_jitter,2
+bbrx24,bench_switch_cl_to_wl_ns,4.975
+bbrx24,bench_switch_rows_stored,9
+bbrx24,bench_switch_sample_loads,94
+bbrx24,bench_switch_symbol_halves,2200
+bbrx24,bench_switch_symbol_mismatches,0
+bbrx24,bench_switch_wl_to_cl_ns,5.745
+bbrx24,bench_vector_ops_per_cycle,1
+bbrx24,bench_vector_ops_per_cycle_cell,1
+bbrx24,cell_area_um2,10486
+bbrx24,core_area_um2,34709.6
+bbrx24,die_area_um2,35536.1
+bbrx24,excepted_endpoints,2956
+bbrx24,exceptions,66
+bbrx24,hold_slack_ns,0.008319
+bbrx24,max_delays_ns,8.211
+bbrx24,period_ns,0.909
+bbrx24,power_mw,63.6032
+bbrx24,setup_slack_ns,0.029859
+bbrx24,synth_cells,58617
+bbrx24,timed_endpoints,79097
+bbrx24,wire_length_um,517562

@@ -121,6 +121,15 @@ Runs
      - 0
      - 10,486 cells (67,106 placed), 52.9% of L core
      - bbrx24_signoff_1
+   * - bbrx and bbrx24, make signoff from a clean clone
+     - GDS, whole sign-off of both (SIGNOFF PASS), own checks
+     - bbrx: +42.7 wlan; bbrx24: +29.9 wlan, +245.0 cellular, +718.3 shift (SS, extracted)
+     - 0
+     - bbrx +5.6, bbrx24 +8.3 (FF)
+     - 0
+     - 0
+     - bbrx24: 10,486 cells (67,106 placed), 52.9% of L core
+     - release_1_1
    * - clock switch, RTL and final netlist with delays
      - simulation
      -

@@ -398,13 +398,25 @@ SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SOURCE_CHECKS) --out $(SOURCES_OUT)
 
+# DESIGN DESCRIPTIONS
+# The description of bbrx24 is that of bbrx with its correlator length, written by designs/derive.py;
+# the check fails if the committed file differs from what the script writes.
+.PHONY: designs designs-check
+designs:
+	python3 designs/derive.py design.json 24 designs/bbrx24.json
+
+designs-check:
+	@python3 designs/derive.py design.json 24 - | diff -q - designs/bbrx24.json > /dev/null \
+	  || { echo "designs-check: designs/bbrx24.json differs from design.json with TAPS 24; run make designs"; exit 1; }
+	@echo "designs-check: pass"
+
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
 # bbrx gets every step. bbrx24 gets its lock, design description and bench, and its flow through
 # global placement with the early sign-off, the floorplan check and the equivalence proof; its
 # mutants, coverage and four-state runs are left to make signoff CONFIG=bbrx24, to keep the test
 # near 20 minutes.
-TEST_STEPS := bench bench-runs ci-flow equivalence early check-floorplan reset-check \
+TEST_STEPS := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check \
   bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
 test:
 	@passed=0; failed=0; \

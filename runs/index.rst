@@ -130,6 +130,15 @@ Runs
      - 0
      - bbrx24: 10,486 cells (67,106 placed), 52.9% of L core
      - release_1_1
+   * - DRC window draws on the release layout of bbrx, 21 seeds
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0 in every draw, 262 of 345 windows
+     -
+     - drc_windows
    * - clock switch, RTL and final netlist with delays
      - simulation
      -

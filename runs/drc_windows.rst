@@ -1,0 +1,377 @@
+DRC window coverage of release 1.0
+==================================
+
+On ASAP7 the sign-off's DRC deck does not run on the whole die. The die's
+bounding box (223.56 x 149.04 um) is split into 23 columns of 9.72 um and 15
+rows of 9.936 um, 345 windows in all, and each run checks a draw of 69 of
+them. The draw favours windows that hold many signal wires, and ``--seed N``
+draws another set. We ran further draws on the release layout until the
+windows that hold shapes were covered as far as time allowed, and counted
+the windows of every draw from its own output. Every run below is of the
+same layout, as its report.json records:
+
+- DEF build/flow/11_final.def, sha256 2e30b22eca3c3b3d29bc40ac214722acf0a7318dd896baec42ca41ebad23ccc6
+- GDS build/flow/bbrx.gds, sha256 495d70efe060276829269b75b7f15c81ced5fd88fe8c464077d63c0a6fafc09a
+
+The DEF still had that hash when the last draw ended.
+
+Counting the windows
+--------------------
+
+The sign-off writes no coordinates for its windows. A run folder holds, under
+drc/, one cut of the GDS per window (windowK.gds), the deck's log and its
+marker database. A cut holds every shape that reaches into a 0.6 um margin
+around its window, whole, and one tap cell for the latch-up rule, which often
+lies outside the window. tests/drc/drc_windows.py places each cut on the one
+window of the grid that holds all its shapes within 1 um, the tap cell (up
+to 100 shapes) aside, and prints the windows of each run, the new ones, the
+union and the windows never placed::
+
+    tests/drc/drc_windows.py RUN... --def build/flow/11_final.def --gds build/flow/bbrx.gds
+
+In every cut of every run the winning window held all shapes but at most 31
+(the tap cell). As a check of the placing, the via counts (V1 to V4) of five
+cuts of seed 4 equal those of the released GDS inside the placed window and
+its margin, and differ for the neighbouring windows::
+
+    window0   c03r02: V1 14861 = 14861, V2 3525 = 3525 (c04r02: 14055, 2826)
+    window50  c20r03: V1 14789 = 14789, V2 1543 = 1543 (c21r03: 14940, 1874)
+
+The script fails when a folder has no report.json, no drc check or no note of
+the windows drawn, when a cut, log or marker file is missing or a log lacks
+``DECK FINISHED``, when a cut fits no window or more than one, when the runs
+are of different layouts or the given DEF or GDS is not theirs, and when a
+drc check failed. Each case was seen to fail on a copy of a run folder with
+that fault. It also refused the earlier layout-group run (build/signoff-layout),
+whose GDS is another one (sha256 46aa136487fa...), so that run is not
+counted.
+
+A window with nothing drawn gives a cut that holds the tap cell alone, and
+such a cut can't be placed. The script counts it as an empty cut. Given the
+GDS, it also tells the never-placed windows that hold shapes from those with
+nothing drawn. The 77 windows with nothing drawn are the notch: columns 12
+to 22 of rows 8 to 14 (x 116.64 to 223.56 um, y 79.49 to 149.04 um). The
+deck can find nothing there, and no run shows which of them it drew.
+
+Choosing seeds
+--------------
+
+The release run used the default seed, 0. The records of the fourth pass
+and of release 1.0 count it as seed 1, but seed 1 was first run here. Seeds 2
+to 8 were run before, and counted from their cuts these eight runs placed 228
+windows, not the 234 that was estimated from the windows' extents.
+
+Seed 1 was run in full. From seed 9 on, each draw was started with ``-j 5``
+and its cut list read as soon as the deck started, four to six minutes into
+the run, because every cut is written before the deck's long part. A draw
+whose cuts added fewer than a threshold of windows not yet placed by a
+finished run was stopped (its process group killed) and its folder deleted.
+We lowered the threshold as the draws added fewer: 5 for the first starts
+of seeds 9 to 12, 3 up to seed 23, 2 up to seed 27 and 1 from then on. Seeds 11,
+12, 17, 19, 22 and 23 were stopped at a higher threshold and started again
+later, and each gave the same new windows the second time. A full draw took
+18 to 27 minutes beside the other jobs on the machine. Only finished runs are
+counted.
+
+Draws
+-----
+
+Each run is named by its seed, and its result is read from its report.json.
+An ``--only drc`` run ends in SIGNOFF PARTIAL because the other checks are
+left out. The log of seed 38, as an example of the runs started here::
+
+    PASS  drc          3 of 3 items passed, 1302 s
+            note: black boxes with no layout, taken as their LEF pins: fakeram7_256x32, fakeregfile_64x64
+            note: the deck ran on 69 of the die's 345 windows; --seed draws others
+            note: 50975 markers lie in 16 rules that stock blocks break too, and are not judged
+    SIGNOFF PARTIAL bbrx (not signed off): 1 passed; not run: lock, design, bench, ...
+
+Empty cuts are those of windows with nothing drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Folder
+     - Result
+     - Windows placed
+     - Empty cuts
+     - New
+     - Placed after the run
+   * - release 1.0
+     - 0
+     - build/signoff-full
+     - PASS drc, 3 of 3 items, 0 violations, 1226 s; SIGNOFF PASS
+     - 69
+     - 0
+     - 69
+     - 69
+   * - drc seed 2
+     - 2
+     - build/so_drc_seed2
+     - PASS drc, 3 of 3 items, 0 violations, 984 s; SIGNOFF PARTIAL
+     - 68
+     - 1
+     - 46
+     - 115
+   * - drc seed 3
+     - 3
+     - build/so_drc_seed3
+     - PASS drc, 3 of 3 items, 0 violations, 1027 s; SIGNOFF PARTIAL
+     - 68
+     - 1
+     - 37
+     - 152
+   * - drc seed 4
+     - 4
+     - build/so_drc_seed4
+     - PASS drc, 3 of 3 items, 0 violations, 481 s; SIGNOFF PARTIAL
+     - 68
+     - 1
+     - 24
+     - 176
+   * - drc seed 5
+     - 5
+     - build/so_drc_seed5
+     - PASS drc, 3 of 3 items, 0 violations, 505 s; SIGNOFF PARTIAL
+     - 67
+     - 2
+     - 20
+     - 196
+   * - drc seed 6
+     - 6
+     - build/so_drc_seed6
+     - PASS drc, 3 of 3 items, 0 violations, 421 s; SIGNOFF PARTIAL
+     - 68
+     - 1
+     - 14
+     - 210
+   * - drc seed 7
+     - 7
+     - build/so_drc_seed7
+     - PASS drc, 3 of 3 items, 0 violations, 471 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 11
+     - 221
+   * - drc seed 8
+     - 8
+     - build/so_drc_seed8
+     - PASS drc, 3 of 3 items, 0 violations, 585 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 7
+     - 228
+   * - drc seed 1
+     - 1
+     - build/hC/drc_seed1
+     - PASS drc, 3 of 3 items, 0 violations, 1181 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 7
+     - 235
+   * - drc seed 12
+     - 12
+     - build/hC/drc_seed12
+     - PASS drc, 3 of 3 items, 0 violations, 1200 s; SIGNOFF PARTIAL
+     - 68
+     - 1
+     - 4
+     - 239
+   * - drc seed 11
+     - 11
+     - build/hC/drc_seed11
+     - PASS drc, 3 of 3 items, 0 violations, 1336 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 3
+     - 242
+   * - drc seed 13
+     - 13
+     - build/hC/drc_seed13
+     - PASS drc, 3 of 3 items, 0 violations, 1106 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 3
+     - 245
+   * - drc seed 14
+     - 14
+     - build/hC/drc_seed14
+     - PASS drc, 3 of 3 items, 0 violations, 1167 s; SIGNOFF PARTIAL
+     - 68
+     - 1
+     - 3
+     - 248
+   * - drc seed 16
+     - 16
+     - build/hC/drc_seed16
+     - PASS drc, 3 of 3 items, 0 violations, 1095 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 3
+     - 251
+   * - drc seed 17
+     - 17
+     - build/hC/drc_seed17
+     - PASS drc, 3 of 3 items, 0 violations, 1492 s; SIGNOFF PARTIAL
+     - 67
+     - 2
+     - 2
+     - 253
+   * - drc seed 19
+     - 19
+     - build/hC/drc_seed19
+     - PASS drc, 3 of 3 items, 0 violations, 1641 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 2
+     - 255
+   * - drc seed 27
+     - 27
+     - build/hC/drc_seed27
+     - PASS drc, 3 of 3 items, 0 violations, 1415 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 2
+     - 257
+   * - drc seed 22
+     - 22
+     - build/hC/drc_seed22
+     - PASS drc, 3 of 3 items, 0 violations, 1642 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 1
+     - 258
+   * - drc seed 23
+     - 23
+     - build/hC/drc_seed23
+     - PASS drc, 3 of 3 items, 0 violations, 1304 s; SIGNOFF PARTIAL
+     - 67
+     - 2
+     - 1
+     - 259
+   * - drc seed 28
+     - 28
+     - build/hC/drc_seed28
+     - PASS drc, 3 of 3 items, 0 violations, 1335 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 2
+     - 261
+   * - drc seed 38
+     - 38
+     - build/hC/drc_seed38
+     - PASS drc, 3 of 3 items, 0 violations, 1302 s; SIGNOFF PARTIAL
+     - 69
+     - 0
+     - 1
+     - 262
+
+The cut lists of the probes, with the windows each would have added at the
+time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seeds
+     - Threshold
+     - New windows in the cut list
+     - Outcome
+   * - 9, 10
+     - 5
+     - 1 (c19r06), 0
+     - stopped
+   * - 11, 12
+     - 5
+     - 3, 4
+     - stopped, then run in full at threshold 3
+   * - 13, 14, 16
+     - 3
+     - 3 each
+     - run in full
+   * - 15, 18, 20, 21
+     - 3
+     - 1 (c08r04), 1 (c21r00), 0, 0
+     - stopped
+   * - 17, 19, 22, 23
+     - 3
+     - 2, 2, 1, 1
+     - stopped, then run in full at a lower threshold
+   * - 24, 25, 26
+     - 2
+     - 0, 1 (c22r05), 1 (c20r07)
+     - stopped
+   * - 27
+     - 2
+     - 2
+     - run in full
+   * - 28, 38
+     - 1
+     - 2, 1
+     - run in full
+   * - 29 to 37, 39
+     - 1
+     - 0 each
+     - stopped
+
+Result
+------
+
+The 21 finished draws placed 262 of the 345 windows, and every drc check
+passed with 0 violations. 12 further cuts were empty, so each checked one of
+the 77 windows of the notch, which one is not known. Of the 83 windows never
+placed, 77 have nothing drawn and 6 hold shapes. These 6 were never checked
+by the deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - x (um)
+     - y (um)
+   * - c10r00
+     - 97.20 to 106.92
+     - 0.00 to 9.94
+   * - c12r05
+     - 116.64 to 126.36
+     - 49.68 to 59.62
+   * - c06r06
+     - 58.32 to 68.04
+     - 59.62 to 69.55
+   * - c12r06
+     - 116.64 to 126.36
+     - 59.62 to 69.55
+   * - c09r14
+     - 87.48 to 97.20
+     - 139.10 to 149.04
+   * - c10r14
+     - 97.20 to 106.92
+     - 139.10 to 149.04
+
+The 77 windows with nothing drawn, columns 12 to 22 of rows 8 to 14, were
+never placed either. They cover the notch, where the layout has no shape.
+
+What stays open
+---------------
+
+- Six windows that hold shapes were never checked by the deck. Three lie
+  over the memories: c06r06 over banks 1 and 2, c12r05 and c12r06 over the
+  FIFO macro. They hold 0 to 74 V1 vias, against a median of 11,165 in the
+  windows that have any, and the draw favours windows with many signal
+  wires. The other three, c10r00 on the south edge and c09r14 and c10r14 on
+  the north edge, hold about 8,900 V1 vias each, and we don't know why no
+  draw picked them. Of the last eleven probes (seeds 29 to 39) only one
+  reached any of the seven windows then left, so each further window would
+  take hours of draws.
+- A cut of a window with nothing drawn holds the tap cell alone, so the 12
+  empty cuts can't be tied to a window. Every window outside the notch holds
+  more than 100 shapes, so these cuts can only come from the notch.
+- The placing assumes windows of about 10 um that split the die evenly,
+  as the sign-off's help describes them, and checks the 23 x 15 grid
+  against the window count in each report. The 1 um reach and the 100-shape
+  allowance for the tap cell are ours, set from what the cuts hold. The via
+  counts above confirm five placings against the GDS, not all of them.
+- The records of the fourth pass and of release 1.0 still give about 234
+  windows over seeds 1 to 8. Counted, the release run (seed 0) and seeds 2 to 8
+  placed 228, and with seed 1 the first nine placed 235.

@@ -13,7 +13,7 @@ import numpy as np
 WINDOW_UM = 10          # largest window, the die is split evenly into windows no wider
 REACH_UM = 1.0          # the cut keeps every shape that reaches within this of the window whole
 TAP_SHAPES = 100        # one tap cell is added to each cut for the latch-up rule, often outside it
-LAYOUT_INPUTS = ("build/flow/11_final.def", "build/flow/bbrx.gds")
+LAYOUT = "build/flow"            # flow folder of the runs' final DEF and GDS, as the reports name them
 
 
 class RunError(Exception):
@@ -90,7 +90,11 @@ def place(path, die, xs, ys):
     return column, row, len(boxes) - int(near[column, row])
 
 
-def read_run(folder, finished=True):
+def layout_inputs(layout):
+    return (f"{layout}/11_final.def", f"{layout}/bbrx.gds")
+
+
+def read_run(folder, finished=True, layout=LAYOUT):
     folder = Path(folder)
     where = str(folder)
     die = die_of(folder)
@@ -107,9 +111,10 @@ def read_run(folder, finished=True):
         run["status"] = check["status"]
         run["verdict"] = report["verdict"]
         run["violations"] = check.get("figures", {}).get("drc_violations", {}).get("value")
-        run["inputs"] = tuple(report["inputs"].get(name) for name in LAYOUT_INPUTS)
+        names = layout_inputs(layout)
+        run["inputs"] = tuple(report["inputs"].get(name) for name in names)
         if None in run["inputs"]:
-            raise RunError(f"{path} names no hash of {', '.join(LAYOUT_INPUTS)}")
+            raise RunError(f"{path} names no hash of {', '.join(names)}")
         count, total = drawn_windows(report, where)
     else:
         if not (folder / "drc" / "window0.log.cmd").is_file():
@@ -163,13 +168,14 @@ def main():
     parser = argparse.ArgumentParser(description="Windows checked by the sign-off DRC draws of one layout")
     parser.add_argument("runs", nargs="+", help="finished run folders (--out of signoff run --only drc)")
     parser.add_argument("--candidate", action="append", default=[], help="a run still in the deck: its windows are shown, never counted")
+    parser.add_argument("--layout", default=LAYOUT, help="flow folder of the layout, as the reports name it (build/bbrx24/flow for bbrx24)")
     parser.add_argument("--def", dest="layout_def", help="require the runs to be of this DEF file")
     parser.add_argument("--gds", help="the runs' GDS file, to tell the unchecked windows with nothing drawn")
     parser.add_argument("--json", help="write the windows of each run to this file")
     args = parser.parse_args()
 
     try:
-        runs = [read_run(folder) for folder in args.runs]
+        runs = [read_run(folder, layout=args.layout) for folder in args.runs]
         candidates = [read_run(folder, finished=False) for folder in args.candidate]
     except RunError as error:
         sys.exit(f"error: {error}")

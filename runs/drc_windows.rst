@@ -372,6 +372,7 @@ What stays open
   against the window count in each report. The 1 um reach and the 100-shape
   allowance for the tap cell are ours, set from what the cuts hold. The via
   counts above confirm five placings against the GDS, not all of them.
-- The records of the fourth pass and of release 1.0 still give about 234
-  windows over seeds 1 to 8. Counted, the release run (seed 0) and seeds 2 to 8
-  placed 228, and with seed 1 the first nine placed 235.
+- The records of the fourth pass and of release 1.0 first gave about 234
+  windows over seeds 1 to 8, and now give the count from the cuts: the
+  release run (seed 0) and seeds 2 to 8 placed 228, and with seed 1 the
+  first nine placed 235.

@@ -122,6 +122,6 @@ The weaknesses of runs/signoff_4 stand: the sign-off's own RTL check is a
 partial proof (the project's chain is complete), the quiet port assertions
 run in four-state simulation only, the low phase of ``clk_core`` with the
 layout's delays is shorter than half the ``clk_wl`` period although no switch
-shortens it, the DRC deck sees a draw of 69 of 345 windows (about 234 over
-eight draws, all passing), the memories have typical views only, and hold is
+shortens it, the DRC deck sees a draw of 69 of 345 windows (228 over
+eight draws, all passing, as counted from their cuts in the DRC window record), the memories have typical views only, and hold is
 met by 5.6 ps.

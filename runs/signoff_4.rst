@@ -292,10 +292,11 @@ What was not checked
   zero-delay runs only (run record on the clock switch).
 - The DRC deck runs on a draw of 69 of the die's 345 windows. We ran five
   more draws on the final layout (``--only drc --seed N``, seeds 4 to 8, 7
-  to 10 min each), and all passed with 0 violations. Counted from the
-  windows' extents, which we read from the window files and match to within
-  a few windows, the eight draws (seeds 1 to 8) covered about 234 different
-  windows. The other third of the die was not checked by the deck.
+  to 10 min each), and all passed with 0 violations. Counted later from
+  their cuts (DRC window record), the release draw (seed 0) and seeds 2 to 8
+  placed 228 different windows; the estimate first written here from the
+  windows' extents was about 234. The rest of the die was not checked by
+  these draws.
 - Both memories have typical timing and power views only, so figures that
   rest on them are estimates.
 - Hold is met by 5.6 ps, at FF in shift mode, on the sample port into the

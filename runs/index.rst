@@ -130,6 +130,15 @@ Runs
      - 0
      - bbrx24: 10,486 cells (67,106 placed), 52.9% of L core
      - release_1_1
+   * - release 1.1, bbrx and bbrx24, clean clone of 3f3ff2f
+     - GDS, make signoff and release run of both (SIGNOFF PASS)
+     - bbrx: +42.7 wlan; bbrx24: +29.9 wlan, +245.0 cellular, +718.3 shift (SS, extracted)
+     - 0
+     - bbrx +5.6, bbrx24 +8.3 (FF)
+     - 0
+     - 0
+     - bbrx24: 10,486 cells (67,106 placed), 52.9% of L core
+     - release_1_1
    * - DRC window draws on the release layout of bbrx, 21 seeds
      - DRC only
      -

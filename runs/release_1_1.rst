@@ -1,22 +1,49 @@
 Release 1.1
 ===========
 
-Release 1.1 holds both configurations: ``bbrx`` as released in 1.0 and the
-derivative ``bbrx24`` with 24-tap correlators.
+Release 1.1 of BBRX is commit 3f3ff2f ("Count the DRC windows that the draws
+on bbrx's release layout checked"). It holds both configurations: ``bbrx``
+as released in 1.0 and the derivative ``bbrx24`` with 24-tap correlators.
 
-We cloned commit 860e5fb into a new folder with an empty build folder and
-ran the layout stages of both configurations side by side there (``make gds
-power-sources routed-picture views equivalence``, with ``CONFIG=bbrx24`` for
-the derivative; 16 and 15 minutes). The testbench and documents for the
-derivative then landed as 12ed3a7 ("Run the testbench at either correlator
-length and record the derivative's review"), which changes only ``tb/`` and
-``doc/``, and the clone was brought to it. Every stage's inputs are hashed
-by content, so ``make signoff``, run for ``bbrx`` and then for ``bbrx24``
-with ``SIGNOFF_FLAGS=--record``, found the layouts built and went on to the
-switch with delays, the sign-off command and the project's checks. The
-record that they wrote was committed in the clone and taken into the
-project as 5653921, which changes ``runs/signoff.csv`` alone. The release
-runs are to be made on a clean clone that holds it.
+We cloned that commit into a new folder with an empty build folder and ran,
+in the same clone and in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Result
+   * - layout stages of both configurations side by side (``make gds
+       power-sources routed-picture views equivalence``, with
+       ``CONFIG=bbrx24`` for the derivative)
+     - 15 min 9 s
+     - both built
+   * - ``make signoff``
+     - 63 min 48 s
+     - ``SIGNOFF PASS bbrx``, every project check passed
+   * - ``make signoff CONFIG=bbrx24``
+     - 71 min 23 s
+     - ``SIGNOFF PASS bbrx24``, every project check passed
+   * - ``signoff run signoff/bbrx24.toml --release``
+     - 57 min 18 s
+     - ``SIGNOFF PASS bbrx24``, marked as a release, nothing left out
+   * - ``signoff run signoff/bbrx.toml --release``
+     - 42 min 8 s
+     - ``SIGNOFF PASS bbrx``, marked as a release, nothing left out
+
+Every stage's inputs are hashed by content, so ``make signoff`` found the
+layouts just built and went on to the switch with delays, the sign-off
+command and the project's checks. The machine was shared with DRC draws of
+``bbrx24`` on another build (DRC window record) during the whole release,
+so the times are longer than on an idle machine. ``signoff/pending`` is
+empty, and the clone had no change at the end.
+
+The record in ``runs/signoff.csv`` was written before, by ``make signoff``
+with ``SIGNOFF_FLAGS=--record`` on a clean clone of 12ed3a7 (layouts built
+at 860e5fb, which differs only in ``tb/`` and ``doc/``), and committed as
+5653921. Here it was checked, not written: the record check passed with 28
+of 28 figures in each of the four runs.
 
 Databases
 ---------
@@ -25,79 +52,135 @@ Databases
    :header-rows: 1
 
    * - Configuration
+     - Synthesized netlist, sha256
      - Final DEF, sha256
      - Same as
    * - ``bbrx``
+     - ``df1e23a9...ce26``
      - ``2e30b22e...ccc6``
-     - release 1.0, byte for byte
+     - release 1.0, byte for byte, both files
    * - ``bbrx24``
-     - ``3e2bf711...bb3``
-     - the working build of runs/bbrx24_signoff_1, byte for byte
+     - ``40b75179...76cb``
+     - ``3e2bf711...9bb3``
+     - the working build of runs/bbrx24_signoff_1 and the clone of 12ed3a7, byte for byte
 
-The synthesized netlist of ``bbrx`` also has the sha256 of release 1.0
-(``df1e23a9...ce26``), so the shared scripts, now driven by each
-configuration's settings, leave ``bbrx`` as released.
+So the shared scripts, now driven by each configuration's settings, leave
+``bbrx`` as released. The GDS files are not equal byte for byte to those of
+the working build, on which the DRC window draws ran: compared record by
+record, they differ only in the dates of the library and cell records (254
+records in ``bbrx``, 252 in ``bbrx24``).
 
 bbrx
 ----
 
-``make signoff SIGNOFF_FLAGS=--record`` took 76 min on a machine shared with
-other runs and gave::
+``make signoff`` gave::
 
-    PASS  rtl          7 of 7 items passed, 2404 s
+    PASS  slack        63 of 63 items passed, 1366 s
+    PASS  rtl          7 of 7 items passed, 1505 s
             note: not a full proof: 552 of 34599 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed, 1865 s
+            note: the deck ran on 69 of the die's 345 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 1986 s
+    PASS  mutants      2 of 2 items passed, 2027 s
+    PASS  clocks       27 of 27 items passed, 2720 s
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  faults       10 of 10 items passed, 531 s
-    SIGNOFF PASS bbrx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  faults       10 of 10 items passed, 480 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Record does not apply in a run that writes the record. The run renewed the
-record with two new figures alone (``bench_complex_taps_per_cycle`` and its
-cellular twin, 32 each); every other figure was that of release 1.0. The
-project's checks all passed: the switch with delays (6.783 and 6.249 ns at
-SS, 5.301 and 6.430 ns at FF, no mismatch, 0 testbench errors, no
-timing check missed after power-on, the switch and port registers timed on
-the run's delays), equivalence of the final netlist (45,992 of 45,992
-points), paths, scan shift on both netlists (11,303 flops), the clock check,
-the SLVT share, the floorplan check, the reset check and the 11 bench runs.
+The release run gave::
 
-The release run of ``bbrx`` (``signoff run signoff/bbrx.toml --release``)
-has not been made yet.
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        18 of 18 items passed, 301 s
+    PASS  coverage     6 of 6 items passed, 312 s
+    PASS  slack        63 of 63 items passed, 1052 s
+    PASS  gatesim      22 of 22 items passed, 1366 s
+    PASS  rtl          7 of 7 items passed, 1451 s
+            note: not a full proof: 552 of 34599 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed, 1596 s
+    PASS  ir           2 of 2 items passed, 1723 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 399 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bbrx: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report.json has ``"release": true`` and an empty ``not_run`` list.
+
+The four checks that do not apply are frozen (no ECO), antenna (the kit has
+no antenna rules), rebuilt (no view is committed) and levels (the block is
+flat). The figures are those of release 1.0, with 32 complex taps per core
+cycle in each workload run. The project's checks all passed: the switch
+with delays (6.783 and 6.249 ns at SS, 5.301 and 6.430 ns at FF, no
+mismatch, 0 testbench errors, no timing check missed after power-on, the
+switch and port registers timed on the run's delays), equivalence of the
+final netlist (45,992 of 45,992 points), paths, scan shift on both netlists
+(11,303 flops), the clock check, the SLVT share, the floorplan check, the
+reset check and the 11 bench runs.
 
 bbrx24
 ------
 
-``make signoff CONFIG=bbrx24 SIGNOFF_FLAGS=--record`` on the same clone gave::
+``make signoff CONFIG=bbrx24`` gave::
 
-    PASS  coverage     5 of 5 items passed, 580 s
-    PASS  slack        63 of 63 items passed, 1787 s
-    PASS  rtl          7 of 7 items passed, 2146 s
-            note: not a full proof: 609 of 39484 compare points rest on 20000 random cycles (...)
-    PASS  drc          3 of 3 items passed, 2181 s
+    PASS  coverage     5 of 5 items passed, 549 s
+    PASS  slack        63 of 63 items passed, 1425 s
+    PASS  drc          3 of 3 items passed, 2264 s
+            note: the deck ran on 77 of the die's 384 windows; --seed draws others
     PASS  ir           2 of 2 items passed, 2316 s
-    PASS  mutants      2 of 2 items passed, 2351 s
-    PASS  clocks       27 of 27 items passed, 3168 s
+    PASS  mutants      2 of 2 items passed, 2480 s
+    PASS  rtl          7 of 7 items passed, 2536 s
+            note: not a full proof: 609 of 39484 compare points rest on 20000 random cycles (...)
+    PASS  clocks       27 of 27 items passed, 3025 s
     PASS  goals        8 of 8 items passed, 0 s
-    PASS  faults       10 of 10 items passed, 562 s
-    SIGNOFF PASS bbrx24: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    PASS  faults       10 of 10 items passed, 549 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bbrx24: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The release run gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        18 of 18 items passed, 473 s
+    PASS  coverage     5 of 5 items passed, 574 s
+    PASS  gatesim      22 of 22 items passed, 1861 s
+    PASS  slack        63 of 63 items passed, 1900 s
+    PASS  rtl          7 of 7 items passed, 1935 s
+            note: not a full proof: 609 of 39484 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed, 1983 s
+    PASS  ir           2 of 2 items passed, 2383 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       10 of 10 items passed, 521 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS bbrx24: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Its report.json has ``"release": true`` and an empty ``not_run`` list.
 
 The goals include 48 complex taps per core cycle in each mode, measured at
-48.0 in the WLAN and cellular workload runs. The run wrote the first record
-of ``bbrx24`` (28 figures). Its main figures: setup +29.9 ps (wlan),
-+245.0 ps (cellular) and +718.3 ps (shift) at SS, hold +8.3 ps (FF, shift),
-static drop 1.85% on VDD at the FIFO macro and 1.60% on VSS, 63.60 mW on the
-workload at TT (estimate), 58,617 synthesized cells, line and branch
-coverage 100%, mutants 100% and 95% (control). The one control survivor is
-the same as in ``bbrx`` (``~rst_n`` stuck at 0 in a slice's clock enable),
-which no two-state run can tell apart.
+48.0 in the WLAN and cellular workload runs. The main figures: setup +29.9
+ps (wlan), +245.0 ps (cellular) and +718.3 ps (shift) at SS, hold +8.3 ps
+(FF, shift), static drop 1.85% on VDD at the FIFO macro and 1.60% on VSS,
+63.60 mW on the workload at TT (estimate), 58,617 synthesized cells, line
+and branch coverage 100%, mutants 100% and 95% (control). The one control
+survivor is the same as in ``bbrx`` (``~rst_n`` stuck at 0 in a slice's
+clock enable), which no two-state run can tell apart.
 
-The release run of ``bbrx24`` (``signoff run signoff/bbrx24.toml
---release``) has not been made yet.
+Hand-off views
+--------------
+
+``make views`` built the same 18 files for each configuration, in
+``build/views`` and ``build/bbrx24/views``: the GDS, the abstract and
+outline LEF, the logical and physical netlists, the SPEF, the SDC of each
+mode and a timing model of each mode at SS, TT and FF. Each timing model is
+written in a session with its corner alone. As a check that the fast models
+carry fast delays, the clock-to-output of ``sym_valid`` in ``wlan`` at the
+smallest load is 205.9 ps at FF against 355.2 ps at SS for ``bbrx``, and
+209.9 ps against 360.3 ps for ``bbrx24``.
 
 Project checks of bbrx24
 ------------------------
 
 ``make signoff CONFIG=bbrx24`` ran these on the same database after the
-sign-off command, and every one passed.
+sign-off command, and every one passed, with the same figures as on the
+clone of 12ed3a7.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +245,6 @@ notes*, section The derivative bbrx24.
 What was not checked
 --------------------
 
-- The release runs of both configurations, which cut release 1.1.
 - The sign-off's own RTL check is a partial proof in both configurations
   (552 of 34,599 points of ``bbrx`` and 609 of 39,484 of ``bbrx24`` rest on
   random cycles: the correlators' squarer multipliers and carry-save sums).

@@ -17,21 +17,20 @@ setting (`CONFIG`, whose settings file in `flow/` gives the correlator length
 
 | Configuration | Correlators | Complex taps per core cycle | Outline (bounding box, 3:2 L) | Build |
 |---|---|---|---|---|
-| `bbrx` (release 1.0) | two of 16 taps | 32 | 223.56 x 149.04 um | `make ...` |
-| `bbrx24` | two of 24 taps, as the specification asks | 48 | 230.904 x 153.9 um | `make ... CONFIG=bbrx24` |
+| `bbrx` (releases 1.0 and 1.1) | two of 16 taps | 32 | 223.56 x 149.04 um | `make ...` |
+| `bbrx24` (release 1.1) | two of 24 taps, as the specification asks | 48 | 230.904 x 153.9 um | `make ... CONFIG=bbrx24` |
 
 ![Routed layout of bbrx24: L-shaped outline with the north-east quarter cut out for the front end, vector banks in the centre, matched filter under the notch, slices to the west](doc/bbrx24_routed.png)
 
-**Status: `bbrx` is release 1.0, signed off; `bbrx24` is signed off; release
-1.1 is not cut yet.** From a clean clone (runs/release_1_1), `make signoff`
-gave `SIGNOFF PASS` for both configurations in the modes `wlan`, `cellular`
-and `shift` at every corner, with every project check passing on the same
-databases. `bbrx` rebuilt to the final DEF of release 1.0 (commit 16bd35f)
-byte for byte. The release runs (`signoff run ... --release`) of the two
-configurations, which make release 1.1, have not been run yet. The
-memories' timing and power views are typical only, so the figures that rest
-on them are estimates. What the runs left unchecked is listed in
-runs/release_1_1.
+**Status: release 1.1 is commit 3f3ff2f. It holds `bbrx`, as released in
+1.0, and `bbrx24`, and both are signed off.** From a clean clone with an
+empty build folder (runs/release_1_1), `make signoff` and then
+`signoff run ... --release` gave `SIGNOFF PASS` for both configurations in
+the modes `wlan`, `cellular` and `shift` at every corner, with every project
+check passing on the same databases and nothing open. `bbrx` rebuilt to the
+final DEF of release 1.0 (commit 16bd35f) byte for byte. The memories'
+timing and power views are typical only, so the figures that rest on them
+are estimates. What the runs left unchecked is listed in runs/release_1_1.
 
 **RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
 handshakes hold from any start state"). Since then the only RTL change is

@@ -500,8 +500,8 @@ the slightly longer halves of the west edge. The LEF abstract of
 
 The mean latency at the 167 port registers, from the synthesizer pin and
 without derates, from the clock check of ``make signoff CONFIG=bbrx24`` on
-the final database with extracted parasitics (first whole run of
-``bbrx24``):
+the final database with extracted parasitics (release run, run record
+*Release 1.1*, equal to the first whole run of ``bbrx24``):
 
 .. list-table::
    :header-rows: 1

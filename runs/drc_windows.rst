@@ -1,5 +1,5 @@
-DRC window coverage of release 1.0
-==================================
+DRC window coverage of the release layouts
+==========================================
 
 On ASAP7 the sign-off's DRC deck does not run on the whole die. The die's
 bounding box (223.56 x 149.04 um) is split into 23 columns of 9.72 um and 15
@@ -352,6 +352,201 @@ by the deck:
 The 77 windows with nothing drawn, columns 12 to 22 of rows 8 to 14, were
 never placed either. They cover the notch, where the layout has no shape.
 
+bbrx24
+------
+
+Release 1.1 adds the derivative, whose die (230.904 x 153.9 um) is split
+into 24 columns of 9.621 um and 16 rows of 9.619 um, 384 windows, of which
+each run checks 77. The count uses the same script with the flow folder of
+``bbrx24``::
+
+    tests/drc/drc_windows.py RUN... --layout build/bbrx24/flow \
+        --def build/bbrx24/flow/11_final.def --gds build/bbrx24/flow/bbrx.gds
+
+Every run below is of the working build's layout, which has the final DEF
+of release 1.1 (sha256 3e2bf71163111931b06bfe399e914cec6ba6eb789fb51e10206baa403bb29bb3)
+and a GDS that differs from the release clone's only in its date records
+(GDS sha256 a8a0d7b6449dbf08fc8b8c1256e1e01f4b9f9d5f88db1bb40ed60611045cac18).
+
+The draws were chosen as for ``bbrx``: each was started with ``-j 5``, its
+cut list read once the deck started (four to five minutes in), and it was
+stopped and deleted when it added fewer windows than a threshold, counting
+the windows of draws still running as covered. The threshold was a share
+of the windows with shapes not yet covered (307 less the covered ones):
+0.15 up to seed 10 and seed 67, 0.1 up to seed 70, 0.07 up to seed 30 and
+0.05 after. Up to three draws ran side by side, beside the release runs.
+Of 49 cut lists read, 14 draws were run in full. Seeds 11 and 68 were
+stopped once when the threshold changed and started again. The cut list of
+seed 122 could not be placed (a cut of 128 shapes fitted two windows, since
+a window in the notch holds only the tap cell and a few shapes of its
+neighbour), so that draw was stopped and is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Folder
+     - Result
+     - Windows placed
+     - Empty cuts
+     - New
+     - Placed after the run
+   * - bbrx24 first whole sign-off
+     - 0
+     - build/bbrx24/signoff-full
+     - PASS drc, 0 violations; SIGNOFF FAIL (goals, faults, record, runs/bbrx24_signoff_1)
+     - 76
+     - 1
+     - 76
+     - 76
+   * - drc seed 1
+     - 1
+     - build/hD/drc_seed1
+     - PASS drc, 3 of 3 items, 0 violations, 1416 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 45
+     - 121
+   * - drc seed 2
+     - 2
+     - build/hD/drc_seed2
+     - PASS drc, 3 of 3 items, 0 violations, 1367 s; SIGNOFF PARTIAL
+     - 75
+     - 2
+     - 40
+     - 161
+   * - drc seed 62
+     - 62
+     - build/hD/drc_seed62
+     - PASS drc, 3 of 3 items, 0 violations, 1488 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 25
+     - 186
+   * - drc seed 3
+     - 3
+     - build/hD/drc_seed3
+     - PASS drc, 3 of 3 items, 0 violations, 1394 s; SIGNOFF PARTIAL
+     - 76
+     - 1
+     - 20
+     - 206
+   * - drc seed 66
+     - 66
+     - build/hD/drc_seed66
+     - PASS drc, 3 of 3 items, 0 violations, 1344 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 17
+     - 223
+   * - drc seed 68
+     - 68
+     - build/hD/drc_seed68
+     - PASS drc, 3 of 3 items, 0 violations, 1466 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 12
+     - 235
+   * - drc seed 11
+     - 11
+     - build/hD/drc_seed11
+     - PASS drc, 3 of 3 items, 0 violations, 1550 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 4
+     - 239
+   * - drc seed 69
+     - 69
+     - build/hD/drc_seed69
+     - PASS drc, 3 of 3 items, 0 violations, 1446 s; SIGNOFF PARTIAL
+     - 76
+     - 1
+     - 7
+     - 246
+   * - drc seed 12
+     - 12
+     - build/hD/drc_seed12
+     - PASS drc, 3 of 3 items, 0 violations, 1414 s; SIGNOFF PARTIAL
+     - 76
+     - 1
+     - 8
+     - 254
+   * - drc seed 18
+     - 18
+     - build/hD/drc_seed18
+     - PASS drc, 3 of 3 items, 0 violations, 1452 s; SIGNOFF PARTIAL
+     - 76
+     - 1
+     - 6
+     - 260
+   * - drc seed 70
+     - 70
+     - build/hD/drc_seed70
+     - PASS drc, 3 of 3 items, 0 violations, 1377 s; SIGNOFF PARTIAL
+     - 76
+     - 1
+     - 4
+     - 264
+   * - drc seed 71
+     - 71
+     - build/hD/drc_seed71
+     - PASS drc, 3 of 3 items, 0 violations, 1333 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 2
+     - 266
+   * - drc seed 33
+     - 33
+     - build/hD/drc_seed33
+     - PASS drc, 3 of 3 items, 0 violations, 1404 s; SIGNOFF PARTIAL
+     - 76
+     - 1
+     - 2
+     - 268
+   * - drc seed 123
+     - 123
+     - build/hD/drc_seed123
+     - PASS drc, 3 of 3 items, 0 violations, 1369 s; SIGNOFF PARTIAL
+     - 77
+     - 0
+     - 2
+     - 270
+
+Each full draw took 22 to 26 minutes on a loaded machine.
+
+The 15 runs placed 270 of the 384 windows, and every drc check passed with
+0 violations. Of the 114 windows never placed, 77 have nothing drawn within
+1 um. The other 37 count as drawn, but 19 of them lie wholly in the notch
+(c12r08 to c23r08 and c12r09 to c12r15): they hold no shape of their own,
+only shapes of the windows to the south or west that reach into their 1 um
+margin, and those shapes are checked in their own windows. That leaves 18
+windows with shapes of their own that the deck never checked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Where
+     - V1 vias in each
+   * - c09r00, c10r00, c10r01, c10r02, c08r03
+     - the south edge and the three rows above it, x 77 to 106 um
+     - 8,578 to 9,648
+   * - c08r14, c09r14, c00r15, c04r15, c09r15, c10r15, c11r15
+     - the north edge and the row below it
+     - 7,584 to 9,749
+   * - c09r04, c09r05, c09r09, c09r11
+     - over banks 3 and 7 and the logic beside them
+     - 869 to 899
+   * - c04r05, c04r06
+     - over bank 0
+     - 0
+
+As on ``bbrx``, the draw rarely picks windows over the memories, and some
+dense windows at the north and south edges (columns 9 and 10 on both
+layouts) were never drawn; we don't know why. In the last 17 cut lists
+read, the draws added 0 to 2 windows each.
+
 What stays open
 ---------------
 
@@ -376,3 +571,7 @@ What stays open
   windows over seeds 1 to 8, and now give the count from the cuts: the
   release run (seed 0) and seeds 2 to 8 placed 228, and with seed 1 the
   first nine placed 235.
+- On ``bbrx24``, 15 draws checked 270 of the 384 windows; the 18 windows
+  with shapes of their own that stay unchecked are listed above. The
+  placing of a cut needs the window to hold more shapes than a tap cell, so
+  a notch window's cut can be ambiguous (seed 122) or empty.

@@ -148,6 +148,15 @@ Runs
      - 0 in every draw, 262 of 345 windows
      -
      - drc_windows
+   * - DRC window draws on the release layout of bbrx24, 15 runs
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0 in every draw, 270 of 384 windows
+     -
+     - drc_windows
    * - clock switch, RTL and final netlist with delays
      - simulation
      -

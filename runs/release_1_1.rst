@@ -260,10 +260,11 @@ What was not checked
 - The scan enable pins of the port registers are held constant in every
   mode, so no timing check covers them. The switch record lists what the
   simulator's delayed copies leave unchecked elsewhere (nothing).
-- The DRC deck checks a draw of 69 of 345 windows a run. On ``bbrx`` more
-  draws were run with other seeds, all passing, and they do not yet cover
-  every window that has shapes. On ``bbrx24`` only the draws of its
-  sign-off runs were checked.
+- The DRC deck checks a draw of a fifth of the windows a run. Further
+  draws with other seeds, all passing with 0 violations, checked 262 of the
+  345 windows of ``bbrx`` (21 draws) and 270 of the 384 of ``bbrx24`` (15
+  draws). Windows with shapes of their own that no draw checked: 6 on
+  ``bbrx`` and 18 on ``bbrx24``, listed in the DRC window record.
 - The memories have typical views only, so the drop, power and memory
   timing figures are estimates.
 - Hold is met by 5.6 ps in ``bbrx`` and 8.3 ps in ``bbrx24``.

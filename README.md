@@ -81,7 +81,7 @@ at FF unless stated.
 | Die area | 33,320 um2 (bbrx's outline) | 33,319.4 um2 | 35,536.1 um2 (outline of its own, no locked bound yet) |
 | Size | about 50,000 cells | 55,127 synthesized (TAPS 16) | 58,617 synthesized (TAPS 24) |
 | Power on the workload, TT | none | 62.35 mW (estimate) | 63.60 mW (estimate) |
-| DRC, LVS, router violations | none | 0, pass, 0 | 0, pass, 0 |
+| DRC, LVS, router violations | none | 0, pass, 0; DRC draws checked 262 of 345 windows, 6 with shapes unchecked (runs/drc_windows) | 0, pass, 0; DRC draws checked 270 of 384 windows, 18 with shapes unchecked (runs/drc_windows) |
 
 With the layout's delays the merge gate falls slower than it rises, so every
 low phase of a running clock is shorter than half the `clk_wl` period: 431 ps

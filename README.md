@@ -97,7 +97,7 @@ therefore holds in the zero-delay runs only (runs/clock_switch).
 | `rtl/` | the RTL, one module per file; `bbrx.sv` is the top |
 | `sim/` | simulation models of the kit cells and macros that the RTL instantiates |
 | `tb/` | the reference model and the self-checking testbench |
-| `tests/` | the four-state reset check (`reset/`), the scan shift check (`scan/`), the probe and the timing-check classification of the switch run with delays (`switch/`), the drop estimate of a derivative (`power/`) and the planted bad inputs of the project's checks with their generators (`cases/`) |
+| `tests/` | the four-state reset check (`reset/`), the scan shift check (`scan/`), the probe and the timing-check classification of the switch run with delays (`switch/`), the drop estimate of a derivative (`power/`), the count of the windows that the DRC draws checked (`drc/`) and the planted bad inputs of the project's checks with their generators (`cases/`) |
 | `constraints/` | SDC by mode (`wlan`, `cellular`, `shift`) and for the flow |
 | `flow/` | the layout scripts, one per stage, the project's own layout checks, and the settings of each configuration (`bbrx.mk`, `bbrx24.mk`) |
 | `tools/` | everything that names a tool: synthesis script, make include, versions |

@@ -120,3 +120,10 @@ min = 48
 [[goal]]
 figure = "bench_complex_taps_per_cycle_cell"
 min = 48
+
+# OUTLINE
+# Frozen for the derivative: a 230.904 x 153.9 um bounding box (3:2) with the north-east quarter
+# notch, sized for 53% utilization over the L core on the final layout.
+[[goal]]
+figure = "die_area_um2"
+max = 35537

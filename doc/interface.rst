@@ -377,6 +377,12 @@ apply on ``hresetn``.
      - RO, core
      -
      - passes cut since the core reset
+   * - 0x04C
+     - HWCFG
+     - RO
+     - 0x00000110 or 0x00000118
+     - [7:0] ``TAPS``, [11:8] revision, 1 after ECO 1 (levels ``bbrx_eco1``
+       and ``bbrx24_eco1`` only; 0x04C reads zero in release 1.1)
    * - 0x100 to 0x110
      - CODE0
      - RW
@@ -412,6 +418,15 @@ the last chip read as zero and ignore writes, and so do the words at 0x114 to
      - 0 to 72
      - 146
      - [17:0], chips 64 to 72
+
+HWCFG holds constants only. It reads with no wait state and an OKAY response
+during a core or sample reset and in the first cycle after any reset ends,
+and a write to it completes with no wait state and leaves it unchanged. The
+firmware takes ``TAPS`` from it, to fill word 4 of the codes, to choose pass
+counts for a code length and to wait for the first result after 4 x ``TAPS``
+new samples. Each revision bit comes from a pair of tie cells in the layout,
+so a metal-only change can set another revision (see *BBRX specification*,
+section AHB slave and crossings).
 
 The registers marked core are copies of core state. They are refreshed
 continuously through a holding register and lag the core by a few ``hclk``

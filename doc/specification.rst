@@ -455,7 +455,18 @@ status reaches the bus through a holding register.
      - two-stage synchronizers in the switch
 
 A register write that would change the set being taken waits until the
-update has ended, so the core never loads a half-written set. The update
+update has ended, so the core never loads a half-written set.
+
+The ECO 1 levels (``bbrx_eco1`` and ``bbrx24_eco1``) add HWCFG at 0x04C, a
+read-only register of constants on ``hclk`` that gives ``TAPS`` and the
+revision. It was added to the routed layouts of release 1.1 as a functional
+ECO. Each ``hrdata`` bit that HWCFG sets takes an OR gate with the decoded
+HWCFG read in front of its port buffer, and no cell of the release is removed
+or moved. Each revision bit is an AND-OR gate on ``hrdata`` [11:8] whose
+second input comes from one of a tie-high and a tie-low cell placed side by
+side (``g_revision[n].u_bit``). A later revision is set by a metal-only
+change that moves that input to the other cell of the pair, with no change to
+the base layers. The update
 sequence and its automatic start after either reset are in *BBRX interface*,
 section Configuration update.
 
@@ -921,8 +932,14 @@ the CI flow equal to the RTL.
 Open in this revision
 ---------------------
 
-- Clock tree. Insertion delay, skew, the mode match at the port registers and
-  the SLVT share come from the first clock-tree run.
-- Routing and sign-off. The design is placed (first placement run) but not
-  routed, and no whole sign-off run has been made. Cell power, and with it
-  the IR drop, comes from the first whole sign-off run.
+- The design is routed and signed off in both configurations (release 1.1).
+  The ECO 1 levels are signed off on the released layouts with the ECO's
+  cells added; the README gives their status.
+- With the layout's delays the ``clk_core`` low phase is shorter than half
+  the ``clk_wl`` period (431 ps in ``bbrx`` and 432 ps in ``bbrx24`` at SS,
+  against 454.5 ps), because the clock path from the ``clk_wl`` pin to the
+  merge gate falls later than it rises. The limit is met at zero delay only.
+  The ECO keeps the clock tree, so a fix waits for a base-layer revision that
+  balances the rise and fall of that path.
+- The memories have typical-corner views only, so the figures that rest on
+  their timing and power are estimates.

@@ -86,6 +86,30 @@ diff -ruN a/rtl/bbrx_revision_bit.sv b/rtl/bbrx_revision_bit.sv
 +  TIELOx1_ASAP7_75t_R u_cell (.L(value));
 +
 +endmodule
+diff -ruN a/sim/TIEHIx1_ASAP7_75t_R.sv b/sim/TIEHIx1_ASAP7_75t_R.sv
+--- a/sim/TIEHIx1_ASAP7_75t_R.sv
++++ b/sim/TIEHIx1_ASAP7_75t_R.sv
+@@ -0,0 +1,8 @@
++// Simulation model of the kit's tie-high cell.
++module TIEHIx1_ASAP7_75t_R (
++  output logic H
++);
++
++  assign H = 1'b1;
++
++endmodule
+diff -ruN a/sim/TIELOx1_ASAP7_75t_R.sv b/sim/TIELOx1_ASAP7_75t_R.sv
+--- a/sim/TIELOx1_ASAP7_75t_R.sv
++++ b/sim/TIELOx1_ASAP7_75t_R.sv
+@@ -0,0 +1,8 @@
++// Simulation model of the kit's tie-low cell.
++module TIELOx1_ASAP7_75t_R (
++  output logic L
++);
++
++  assign L = 1'b0;
++
++endmodule
 diff -ruN a/tb/bbrx_tb.f b/tb/bbrx_tb.f
 --- a/tb/bbrx_tb.f
 +++ b/tb/bbrx_tb.f
@@ -97,3 +121,12 @@ diff -ruN a/tb/bbrx_tb.f b/tb/bbrx_tb.f
  rtl/bbrx_ahb_regs.sv
  rtl/bbrx_ahb_update.sv
  rtl/bbrx_ahb_status.sv
+@@ -36,6 +37,8 @@
+ sim/AO22x2_ASAP7_75t_R.sv
+ sim/ICGx2_ASAP7_75t_R.sv
+ sim/OR3x4_ASAP7_75t_R.sv
++sim/TIEHIx1_ASAP7_75t_R.sv
++sim/TIELOx1_ASAP7_75t_R.sv
+ sim/fakeram7_256x32.sv
+ sim/fakeregfile_64x64.sv
+ tb/bbrx_model.sv

@@ -18,7 +18,22 @@ endif
 include $(CONFIG_FILE)
 export BUILD PLATFORM_DIR TAPS DIE_WIDTH DIE_HEIGHT POWER_TOML
 
-RTL ?= rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES := rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(wildcard rtl/*.sv) $(ECO_ADDED)))
+BENCH_LIST := tb/bbrx_tb.f
+MODELS := sim
+
+# ECO SOURCES
+# An ECO configuration builds from the released RTL and testbench with the patches of eco/
+# applied to a copy in its build folder, so that rtl/ and tb/ stay as released and the base
+# configuration still rebuilds its released layout.
+ifdef ECO
+ECO_SRC := build/$(CONFIG)/src
+SOURCES := eco-sources
+RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+BENCH_LIST := $(ECO_SRC)/tb/bbrx_tb.f
+MODELS := $(ECO_SRC)/sim
+endif
+RTL ?= $(RTL_FILES)
 SDC := constraints/flow.sdc constraints/clocks.sdc
 SETUP := flow/setup.tcl flow/cells.tcl $(SDC) $(CONFIG_FILE)
 
@@ -41,13 +56,29 @@ endef
 
 layout_stage = $(call stage,$(1),$(2) flow/$(3).tcl $(SETUP),$(call layout,flow/$(3).tcl,$(BUILD)/$(1).log))
 
+# The copy is made again at every call and replaces the old one only when its content differs,
+# in the file list too, whose paths move into the copy.
+.PHONY: eco-sources
+eco-sources:
+	@test -n "$(ECO)" || { echo "eco-sources: $(CONFIG) is not an ECO configuration"; exit 1; }
+	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb sim $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s -p1 -d $(ECO_SRC).new < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@sed -i -E 's#^(rtl|tb|sim)/#$(ECO_SRC)/\1/#' $(ECO_SRC).new/tb/bbrx_tb.f
+	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
+	  rm -rf $(ECO_SRC).new; \
+	else \
+	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC) && echo "eco-sources: $(ECO_PATCHES) applied in $(ECO_SRC)"; \
+	fi
+
 .PHONY: all synth floorplan global place picture cts repair global-route detail-route finish gds \
   routed-picture power-sources views ci ci-flow equivalence early check-floorplan reset-check \
   bench test clean
 
 all: place picture gds routed-picture power-sources views
 
-synth:
+synth: $(SOURCES)
 	@mkdir -p $(BUILD)/synth
 	$(call stage,synth,$(RTL) tools/synth.tcl flow/cells.tcl $(SDC),TAPS=$(TAPS) $(call synthesize,$(BUILD)/synth,constraints/flow.sdc,$(RTL)))
 	@grep -h "^cells\|^registers\|^area" $(BUILD)/synth/synth_results.txt
@@ -108,10 +139,37 @@ global-route: repair
 detail-route: global-route
 	$(call layout_stage,10_routed,$(BUILD)/9_groute.odb $(ROUTE_SETUP),detail_route)
 
+ifndef ECO
 finish: detail-route
 	$(call layout_stage,11_final,$(BUILD)/10_routed.odb,finish)
 	$(call reports,11_final)
 	$(call summary,11_final)
+else
+
+# ECO
+# The final database of an ECO configuration is its base configuration's, rebuilt by the base's
+# own targets, with the ECO's cells added and their nets routed. The changed paths are timed in
+# every mode at SS and FF.
+ECO_CORNERS := slow fast
+finish: synth
+	$(MAKE) --no-print-directory finish CONFIG=$(BASE_CONFIG)
+	$(call stage,11_final,$(BASE_BUILD)/11_final.odb flow/eco.tcl $(SETUP), \
+	  BASE_BUILD=$(BASE_BUILD) HWCFG_REVISION=$(HWCFG_REVISION) $(call layout,flow/eco.tcl,$(BUILD)/11_final.log))
+	@grep -h "^eco: " $(BUILD)/eco.rpt
+	$(call stage,eco_reports,$(BUILD)/11_final.odb flow/report_eco.tcl $(MODE_SDC) $(SETUP), \
+	  $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(MODES),MODE=$(mode) CORNER=$(corner) \
+	    $(call layout,flow/report_eco.tcl,$(BUILD)/eco_$(mode)_$(corner).log) &&)) true)
+	@grep -h "^eco_" $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(MODES),$(BUILD)/eco_$(mode)_$(corner).rpt))
+	$(call reports,11_final)
+	$(call summary,11_final)
+
+# The layout with the ECO's cells marked, whole and around the cells.
+.PHONY: eco-picture
+eco-picture: finish
+	PICTURE_DEF=$(BUILD)/11_final.def PICTURE_PNG=$(BUILD)/eco.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/eco_picture.tcl > $(BUILD)/eco_picture.log 2>&1
+	@ls -l $(BUILD)/eco*.png
+endif
 
 # GDS
 # The final DEF streamed by KLayout with the kit's cell layouts; the memories stay black boxes.
@@ -162,9 +220,24 @@ ci-flow: global
 	$(call stage,checks,$(BUILD)/5_stitched.odb flow/check_flow.tcl $(SETUP), \
 	  $(call layout,flow/check_flow.tcl,$(BUILD)/checks.log))
 
+ifndef ECO
 equivalence: global
 	$(call stage,equivalence,$(RTL) $(BUILD)/5_stitched.functional.v tools/equivalence.yaml, \
 	  $(call equivalence,$(BUILD)/equivalence,$(BUILD)/5_stitched.functional.v,$(BUILD)/synth/stages))
+else
+
+# The patched RTL against the ECO's final netlist without its scan outputs, with the stages of
+# the base synthesis, whose cells the final netlist keeps. It builds nothing, so a planted fault
+# can run it on a copy.
+EQUIVALENCE_NETLIST ?= $(BUILD)/11_final.functional.v
+equivalence: $(SOURCES)
+	@for input in $(EQUIVALENCE_NETLIST) $(BASE_BUILD)/synth/stages; do \
+	  test -e $$input || { echo "equivalence: no $$input"; exit 1; }; \
+	done
+	$(call stage,equivalence,$(RTL) $(EQUIVALENCE_NETLIST) tools/equivalence.yaml, \
+	  $(call equivalence,$(BUILD)/equivalence,$(EQUIVALENCE_NETLIST),$(BASE_BUILD)/synth/stages))
+	@$(call equivalence_result,$(BUILD)/equivalence,equivalence)
+endif
 
 # FINAL NETLIST EQUIVALENCE
 # The final netlist of the hand-off views against the stitched one, register by register. The
@@ -184,11 +257,20 @@ equivalence-final:
 	  $(call equivalence_final,$(BUILD)/equivalence_final,$(STITCHED_NETLIST),$(FINAL_NETLIST),equivalence-final))
 	@$(call equivalence_result,$(BUILD)/equivalence_final,equivalence-final)
 
+# An ECO configuration's early check reads the resynthesized patched netlist, which is not placed.
+ifndef ECO
 early: global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitched.def
+else
+early: synth
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth/synth.v
+endif
 
 # The check reads whatever DEF it is given and builds nothing, so a planted fault can run it on a
 # copy of the build. CI runs the flow first.
+ifdef ECO
+CHECK_DEF ?= $(BUILD)/11_final.def
+endif
 CHECK_DEF ?= $(BUILD)/5_stitched.def
 check-floorplan:
 	@test -f $(CHECK_DEF) || { echo "check-floorplan: no $(CHECK_DEF)"; exit 1; }
@@ -199,9 +281,9 @@ ci: ci-flow equivalence early check-floorplan
 # RESET CHECK
 # Four-state simulation of the RTL from an unknown start: every control output is known once the
 # resets have acted.
-reset-check:
+reset-check: $(SOURCES)
 	@mkdir -p $(BUILD)/reset
-	@printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(RTL) sim/*.sv tests/reset/bbrx_reset_tb.sv > $(BUILD)/reset/files.f
+	@printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(RTL) $(MODELS)/*.sv tests/reset/bbrx_reset_tb.sv > $(BUILD)/reset/files.f
 	@$(call simulate,$(BUILD)/reset/files.f,bbrx_reset_tb,$(BUILD)/reset/reset.log) \
 	  || { grep -m5 "RESET FAIL\|rror" $(BUILD)/reset/reset.log; false; }
 	@grep "^RESET PASS" $(BUILD)/reset/reset.log
@@ -211,11 +293,11 @@ reset-check:
 # It fails on an error, a failed assertion or a last line other than BENCH PASS.
 TEST ?= switch
 .PHONY: bench-run
-bench-run:
+bench-run: $(SOURCES)
 	@mkdir -p $(BENCH_OUT)
-	@$(call simulate_run,tb/bbrx_tb.f,bbrx_tb,+define+BBRX_TAPS=$(TAPS) +test=$(TEST),$(BENCH_OUT)/$(TEST).log) \
+	@$(call simulate_run,$(BENCH_LIST),bbrx_tb,+define+BBRX_TAPS=$(TAPS) +test=$(TEST),$(BENCH_OUT)/$(TEST).log) \
 	  || { grep -m5 "ERROR\|BENCH FAIL" $(BENCH_OUT)/$(TEST).log; false; }
-	@tail -1 $(BENCH_OUT)/$(TEST).log | grep "^BENCH PASS"
+	@tail -1 $(BENCH_OUT)/$(TEST).log | grep "^BENCH PASS" || { grep -m5 "ERROR\|BENCH FAIL" $(BENCH_OUT)/$(TEST).log; false; }
 
 # Every run of the sign-off bench in four-state simulation, with the quiet port checker that the
 # sign-off bench can't carry, since it binds into the switch.
@@ -236,6 +318,10 @@ bench-runs:
 # lengths and end flops in the stitcher's report. The kit models only the R flavor, and the L and
 # SL cells behave alike, so they are simulated from renamed copies. The clock gate's model comes
 # from sim/, as in the RTL simulation, so the kit's is dropped.
+ifdef ECO
+SCAN_NETLIST ?= $(VIEWS)/bbrx.v
+SCAN_REPORT ?= $(BASE_BUILD)/5_stitched.log
+endif
 SCAN_NETLIST ?= $(BUILD)/5_stitched.v
 SCAN_REPORT ?= $(BUILD)/5_stitched.log
 SCAN_OUT ?= $(BUILD)/scan
@@ -281,14 +367,14 @@ SWITCH_RUN ?= $(SWITCH_OUT)
 SWITCH_CORNERS ?= slow fast
 SWITCH_DB := $(BUILD)/11_final.odb
 SWITCH_NETLIST ?= $(VIEWS)/bbrx.v
-SWITCH_BENCH = rtl/bbrx_pkg.sv $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
+SWITCH_BENCH = $(firstword $(RTL)) $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 SWITCH_ZERO_DELAY := on a clock edge of source -1\|sym_valid rose inside a switch gap
 
 .PHONY: switch-delays switch-fault
 
 # The stage keeps its hash with the outputs, away from the flow's own.
 switch-delays: BUILD = $(SWITCH_OUT)
-switch-delays:
+switch-delays: $(SOURCES)
 	$(call stage,switch_sdf,$(SWITCH_DB) $(VIEWS)/bbrx.spef flow/sdf.tcl flow/setup.tcl flow/cells.tcl, \
 	  $(foreach corner,$(SWITCH_CORNERS),CORNER=$(corner) DATABASE=$(SWITCH_DB) SPEF=$(VIEWS)/bbrx.spef \
 	    SDF_FILE=$(SWITCH_OUT)/bbrx_$(corner).sdf $(call write_delays,flow/sdf.tcl,$(SWITCH_OUT)/sdf_$(corner).log) &&) true)
@@ -343,6 +429,9 @@ switch-fault:
 # Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
 # registers, in both functional modes, one corner a session. CLOCK_PARASITICS is placement,
 # global_routing or, on a routed database, extracted.
+ifdef ECO
+CHECK_DB ?= $(BUILD)/11_final.odb
+endif
 CHECK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_PARASITICS ?= placement
@@ -395,40 +484,72 @@ vt-fault:
 # SIGN-OFF OF THE SOURCES
 # Lock, design description, the testbench, its mutants and, since the RTL freeze, coverage.
 SOURCE_CHECKS ?= lock,design,bench,mutants,coverage
-bench:
+bench: $(SOURCES)
 	signoff run $(SIGNOFF_CONFIG) --only $(SOURCE_CHECKS) --out $(SOURCES_OUT)
 
 # DESIGN DESCRIPTIONS
-# The description of bbrx24 is that of bbrx with its correlator length, written by designs/derive.py;
-# the check fails if the committed file differs from what the script writes.
+# The description of every other configuration is that of bbrx with its correlator length and,
+# for an ECO configuration, its patched sources, written by designs/derive.py; the check fails if
+# a committed file differs from what the script writes.
+DERIVED := bbrx24:24 bbrx_eco1:16:build/bbrx_eco1/src:rtl/bbrx_revision_bit.sv \
+  bbrx24_eco1:24:build/bbrx24_eco1/src:rtl/bbrx_revision_bit.sv
 .PHONY: designs designs-check
 designs:
-	python3 designs/derive.py design.json 24 designs/bbrx24.json
+	@for entry in $(DERIVED); do \
+	  set -- $$(echo $$entry | tr ':' ' '); name=$$1; taps=$$2; shift 2; \
+	  python3 designs/derive.py design.json $$taps designs/$$name.json.new "$$@" \
+	    && mv designs/$$name.json.new designs/$$name.json; \
+	done
+	@ls designs/*.json
 
 designs-check:
-	@python3 designs/derive.py design.json 24 - | diff -q - designs/bbrx24.json > /dev/null \
-	  || { echo "designs-check: designs/bbrx24.json differs from design.json with TAPS 24; run make designs"; exit 1; }
-	@echo "designs-check: pass"
+	@failed=0; \
+	for entry in $(DERIVED); do \
+	  set -- $$(echo $$entry | tr ':' ' '); name=$$1; taps=$$2; shift 2; \
+	  python3 designs/derive.py design.json $$taps - "$$@" | diff -q - designs/$$name.json > /dev/null \
+	    || { echo "designs-check: designs/$$name.json differs from what design.json gives; run make designs"; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ] && echo "designs-check: pass"
 
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
 # bbrx gets every step. bbrx24 gets its lock, design description and bench, and its flow through
-# global placement with the early sign-off, the floorplan check and the equivalence proof; its
-# mutants, coverage and four-state runs are left to make signoff CONFIG=bbrx24, to keep the test
-# near 20 minutes.
-TEST_STEPS := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check \
-  bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
+# global placement with the early sign-off, the floorplan check and the equivalence proof. The
+# ECO levels get their lock, design description and bench on the patched sources, and the early
+# sign-off on the resynthesized patched netlist. The mutants, coverage and four-state runs of
+# the other configurations, and the ECO's layout, are left to their make signoff. The three
+# groups run side by side to keep the test near 20 minutes; each writes its own log.
+TEST_GROUPS := base derivative eco
+TEST_STEPS_base := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check
+TEST_STEPS_derivative := bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
+TEST_STEPS_eco := bench:bbrx_eco1 early:bbrx_eco1 bench:bbrx24_eco1 early:bbrx24_eco1
+TEST_OUT := build/test
+.PHONY: test $(addprefix test-,$(TEST_GROUPS))
 test:
-	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
+	@mkdir -p $(TEST_OUT); start=$$(date +%s); \
+	for group in $(TEST_GROUPS); do \
+	  $(MAKE) --no-print-directory test-$$group > $(TEST_OUT)/$$group.log 2>&1 & \
+	done; \
+	wait; \
+	for group in $(TEST_GROUPS); do \
+	  echo "--- $$group"; grep -h "^step \|^test-" $(TEST_OUT)/$$group.log || true; \
+	done; \
+	passed=$$(cat $(TEST_OUT)/*.log | grep -c "^step .*: pass$$" || true); \
+	failed=$$(cat $(TEST_OUT)/*.log | grep -c "^step .*: FAIL$$" || true); \
+	ended=$$(cat $(TEST_OUT)/*.log | grep -c "^test-.*: done$$" || true); \
+	echo "test: $$passed passed, $$failed failed, $$ended of $(words $(TEST_GROUPS)) groups ended, $$(( $$(date +%s) - start )) s"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(foreach group,$(TEST_GROUPS),$(TEST_STEPS_$(group)))) ] \
+	  || { grep -h -B20 "^step .*: FAIL$$" $(TEST_OUT)/*.log | tail -60; false; }
+
+$(addprefix test-,$(TEST_GROUPS)): test-%:
+	@for step in $(TEST_STEPS_$*); do \
 	  target=$${step%%:*}; config=$${step#*:}; [ "$$config" != "$$step" ] || config=bbrx; \
 	  if $(MAKE) --no-print-directory $$target CONFIG=$$config SOURCE_CHECKS=$$([ $$config = bbrx ] \
 	      && echo lock,design,bench,mutants,coverage || echo lock,design,bench); then \
-	    passed=$$((passed + 1)); echo "step $$step: pass"; \
-	  else failed=$$((failed + 1)); echo "step $$step: FAIL"; fi; \
+	    echo "step $$step: pass"; \
+	  else echo "step $$step: FAIL"; fi; \
 	done; \
-	echo "test: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	echo "test-$*: done"
 
 # SIGN-OFF
 # Every stage to GDS and the hand-off views, the whole sign-off command, then the project's own
@@ -440,6 +561,7 @@ test:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
+ifndef ECO
 signoff: gds power-sources routed-picture views equivalence
 	$(MAKE) --no-print-directory switch-delays
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
@@ -452,6 +574,22 @@ signoff: gds power-sources routed-picture views equivalence
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/11_final.def
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory bench-runs
+else
+
+# An ECO configuration proves the patched RTL against its final netlist in one step, and its
+# scan shift runs on the final netlist against the base's chains, which the ECO keeps.
+signoff: gds routed-picture eco-picture views
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory switch-delays
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory paths
+	$(MAKE) --no-print-directory scan-check
+	$(MAKE) --no-print-directory clock-check CLOCK_PARASITICS=extracted
+	$(MAKE) --no-print-directory vt-check
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory reset-check
+	$(MAKE) --no-print-directory bench-runs
+endif
 
 clean:
 	rm -rf $(BUILD)

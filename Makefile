@@ -471,6 +471,33 @@ paths:
 	    grep -h "^Error\|^paths:" $(BUILD)/paths_*.log || true; false; })
 	@cat $(PATHS_REPORTS)
 
+# SCAN ENABLE AND CLOCK EDGES
+# The final database with scan_en free under the shift constraints, and the rise and fall of
+# every cell from the synthesizer pins through the merge gate to the port registers, at SS and
+# FF, one corner a session.
+ANALYSIS_DB ?= $(BUILD)/11_final.odb
+ANALYSIS_OUT ?= $(BUILD)/analysis
+ANALYSIS_CORNERS ?= slow fast
+
+# $(call analysis,NAME,TITLE): flow/report_NAME.tcl at each corner, printing its lines that begin
+# with TITLE.
+analysis = @test -f $(ANALYSIS_DB) || { echo "$(1): no $(ANALYSIS_DB)"; exit 1; }; \
+  mkdir -p $(ANALYSIS_OUT); failed=0; \
+  for corner in $(ANALYSIS_CORNERS); do \
+    log=$(ANALYSIS_OUT)/$(1)_$$corner.log; \
+    CORNER=$$corner DATABASE=$(ANALYSIS_DB) REPORT=$(ANALYSIS_OUT)/$(1)_$$corner.rpt \
+      $(call check_database,flow/report_$(1).tcl) > $$log 2>&1 || failed=1; \
+    grep -h "^$(2) at" $$log || tail -5 $$log; \
+  done; \
+  [ $$failed -eq 0 ]
+
+.PHONY: scan-enable clock-edges
+scan-enable:
+	$(call analysis,scan_enable,scan enable)
+
+clock-edges:
+	$(call analysis,clock_edges,clock edges)
+
 # SLVT SHARE
 vt-check:
 	CHECK_DB=$(CHECK_DB) $(call check_database,flow/check_vt.tcl)

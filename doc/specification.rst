@@ -937,9 +937,9 @@ Open in this revision
   cells added; the README gives their status.
 - With the layout's delays the ``clk_core`` low phase is shorter than half
   the ``clk_wl`` period (431 ps in ``bbrx`` and 432 ps in ``bbrx24`` at SS,
-  against 454.5 ps), because the clock path from the ``clk_wl`` pin to the
-  merge gate falls later than it rises. The limit is met at zero delay only.
-  The ECO keeps the clock tree, so a fix waits for a base-layer revision that
-  balances the rise and fall of that path.
+  against 454.5 ps), because the merge gate (OR3x4) falls 23.5 ps slower
+  than it rises. The limit is met at zero delay only. The ECO keeps the clock
+  tree, so a fix waits for a base-layer revision that balances the two edges
+  of the merge gate and the first tree buffers.
 - The memories have typical-corner views only, so the figures that rest on
   their timing and power are estimates.

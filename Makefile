@@ -498,6 +498,20 @@ scan-enable:
 clock-edges:
 	$(call analysis,clock_edges,clock edges)
 
+# DRC WINDOWS OF THE ECO
+# The sign-off DRC deck checks a draw of the die's windows. This lists the windows that the ECO's
+# cells and its new and rerouted nets reach and fails unless the runs in DRC_RUNS (the sign-off
+# run and further draws, each with its own folder) placed every one of them.
+DRC_RUNS ?= $(SIGNOFF_OUT)
+.PHONY: eco-windows
+eco-windows:
+	@test -n "$(ECO)" || { echo "eco-windows: $(CONFIG) is not an ECO configuration"; exit 1; }
+	SHAPES=$(BUILD)/eco_shapes.tsv $(call check_database,flow/eco_shapes.tcl) > $(BUILD)/eco_shapes.log 2>&1 \
+	  || { tail -3 $(BUILD)/eco_shapes.log; false; }
+	@grep -h "^eco shapes" $(BUILD)/eco_shapes.log
+	python3 tests/drc/drc_windows.py $(DRC_RUNS) --layout $(BUILD) --def $(BUILD)/11_final.def --gds $(BUILD)/bbrx.gds \
+	  --touch $(BUILD)/eco_shapes.tsv
+
 # SLVT SHARE
 vt-check:
 	CHECK_DB=$(CHECK_DB) $(call check_database,flow/check_vt.tcl)

@@ -14,6 +14,7 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "ECO 1 adds the HWCFG register to the released layout of bbrx24; the ports, pins, outline, clock tree and the place of every start cell stay as released"
 
 # ECO FIGURES
+# No start cell may be removed, moved or resized.
 [[goal]]
 figure = "cells_removed"
 max = 0
@@ -26,13 +27,19 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# The patch adds 5 decoder gates, 2 OR2 for TAPS (bits 3 and 4), 4 AO21 for the revision and
+# 4 tie-cell pairs. The check counts the cells with a signal on them: 15, without the 4 tie
+# cells whose outputs stay open for a later metal change.
 [[goal]]
 figure = "cells_added"
-max = 18
+max = 15
 
+# The 12 register outputs that the decoder reads (data_valid, data_write, data_addr[11:2]),
+# the 6 nets that fed the changed port buffers, and 15 new nets: 4 inside the decoder, the
+# decoded read, 6 gate outputs and 4 revision bits.
 [[goal]]
 figure = "nets_rerouted"
-max = 40
+max = 33
 
 # MODES
 [[mode]]

@@ -172,6 +172,8 @@ def main():
     parser.add_argument("--def", dest="layout_def", help="require the runs to be of this DEF file")
     parser.add_argument("--gds", help="the runs' GDS file, to tell the unchecked windows with nothing drawn")
     parser.add_argument("--json", help="write the windows of each run to this file")
+    parser.add_argument("--touch", help="boxes of a change (kind, name and x0 y0 x1 y1 in um, tab-separated): "
+                        "fail unless every window that they reach was placed")
     args = parser.parse_args()
 
     try:
@@ -252,6 +254,29 @@ def main():
         print(f"never placed with shapes drawn: {len(unchecked)}; with nothing drawn: {len(missing) - len(unchecked)} "
               f"(of {int((drawn == 0).sum())} such windows on the die)")
 
+    # WINDOWS OF A CHANGE
+    touched_unchecked = []
+    if args.touch:
+        boxes = []
+        for number, line in enumerate(Path(args.touch).read_text().splitlines(), 1):
+            fields = line.split("\t")
+            if len(fields) != 6:
+                sys.exit(f"error: {args.touch}:{number} is not kind, name and four coordinates")
+            boxes.append([float(value) for value in fields[2:]])
+        if not boxes:
+            sys.exit(f"error: {args.touch} holds no box")
+        boxes = np.array(boxes)
+        touched = set()
+        for column, row in every:
+            reach = ((boxes[:, 0] <= xs[column + 1] + REACH_UM) & (boxes[:, 2] >= xs[column] - REACH_UM)
+                     & (boxes[:, 1] <= ys[row + 1] + REACH_UM) & (boxes[:, 3] >= ys[row] - REACH_UM))
+            if reach.any():
+                touched.add((column, row))
+        touched_unchecked = sorted(touched - union)
+        print(f"\nchange: {len(boxes)} boxes reach {len(touched)} windows, {len(touched) - len(touched_unchecked)} placed")
+        print("  windows: " + " ".join(label(*window) for window in sorted(touched)))
+        print("  never placed: " + (" ".join(label(*window) for window in touched_unchecked) or "none"))
+
     if args.json:
         summary = {"runs": record, "placed": len(union), "windows": len(every),
                    "never_placed": [label(*window) for window in missing]}
@@ -260,6 +285,8 @@ def main():
         Path(args.json).write_text(json.dumps(summary, indent=1) + "\n")
     if failed:
         sys.exit(f"error: the drc check failed in {', '.join(failed)}")
+    if touched_unchecked:
+        sys.exit(f"error: {len(touched_unchecked)} windows that the change reaches were never placed")
 
 
 if __name__ == "__main__":

@@ -22,7 +22,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/in \
   && cp $(2) $(1)/in/net.v && cp -r $(3) $(1)/in/stages \
   && sed -e "s|@LIBS@|$(foreach lib,$(EQUIVALENCE_LIBS),\"$(lib)\",)|; s|,]|]|" tools/equivalence.yaml > $(1)/job.yaml \
   && (cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1) \
-  || (tail -20 $(1)/eqcheck.log $(1)/ref.log; false)
+  || (tail -n 20 $(1)/eqcheck.log $(1)/ref.log; false)
 
 # $(call equivalence_final,FOLDER,STITCHED,FINAL,NAME): two netlists of the layout, register by
 # register, with scan_en free and the scan outputs compared. Exit 2 (no answer) fails like a

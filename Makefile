@@ -227,15 +227,16 @@ equivalence: global
 else
 
 # The patched RTL against the ECO's final netlist without its scan outputs, with the stages of
-# the base synthesis, whose cells the final netlist keeps. It builds nothing, so a planted fault
-# can run it on a copy.
+# the patched synthesis, which names every register as the base synthesis does. It builds
+# nothing, so a planted fault can run it on a copy.
 EQUIVALENCE_NETLIST ?= $(BUILD)/11_final.functional.v
 equivalence: $(SOURCES)
-	@for input in $(EQUIVALENCE_NETLIST) $(BASE_BUILD)/synth/stages; do \
+	@for input in $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages; do \
 	  test -e $$input || { echo "equivalence: no $$input"; exit 1; }; \
 	done
 	$(call stage,equivalence,$(RTL) $(EQUIVALENCE_NETLIST) tools/equivalence.yaml, \
-	  $(call equivalence,$(BUILD)/equivalence,$(EQUIVALENCE_NETLIST),$(BASE_BUILD)/synth/stages))
+	  $(call equivalence,$(BUILD)/equivalence,$(EQUIVALENCE_NETLIST),$(BUILD)/synth/stages) \
+	  || { $(call equivalence_result,$(BUILD)/equivalence,equivalence); false; })
 	@$(call equivalence_result,$(BUILD)/equivalence,equivalence)
 endif
 

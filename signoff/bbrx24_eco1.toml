@@ -132,7 +132,7 @@ says = "MISS: SLVT"
 
 [[fault]]
 name = "final_gate_swapped"
-needs = ["build/bbrx24_eco1/flow/11_final.functional.v", "build/bbrx24/flow/synth/stages"]
+needs = ["build/bbrx24_eco1/flow/11_final.functional.v", "build/bbrx24_eco1/flow/synth/stages"]
 build = "tclsh tests/cases/swap_gate.tcl build/bbrx24_eco1/flow/11_final.functional.v build/bbrx24_eco1/flow/11_final.functional.v"
 command = "make equivalence CONFIG=bbrx24_eco1"
 says = "equivalence: FAIL"

@@ -132,7 +132,7 @@ says = "MISS: SLVT"
 
 [[fault]]
 name = "final_gate_swapped"
-needs = ["build/bbrx_eco1/flow/11_final.functional.v", "build/flow/synth/stages"]
+needs = ["build/bbrx_eco1/flow/11_final.functional.v", "build/bbrx_eco1/flow/synth/stages"]
 build = "tclsh tests/cases/swap_gate.tcl build/bbrx_eco1/flow/11_final.functional.v build/bbrx_eco1/flow/11_final.functional.v"
 command = "make equivalence CONFIG=bbrx_eco1"
 says = "equivalence: FAIL"

@@ -337,6 +337,13 @@ clock edge.
 
 Details are in *BBRX interface*, section Configuration update.
 
+Firmware should take the correlator length from HWCFG (0x04C) bits [7:0]
+rather than from a build constant. It tells how many chips word 4 of
+``CODE0`` and ``CODE1`` holds (chips 64 to ``TAPS`` + 48), which pass counts
+suit a code length, and how many new samples (4 x ``TAPS``) pass before the
+first result. HWCFG exists in the ECO 1 levels only. In release 1.1, 0x04C
+reads zero, which firmware can take as the sign of a block without HWCFG.
+
 Pins
 ----
 

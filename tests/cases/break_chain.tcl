@@ -26,12 +26,25 @@ foreach block [regexp -all -inline -indices {SDFHx\d_ASAP7_75t_\w+\s+[^;]*?;} $t
 }
 puts "[dict size $outputs] scan flops in $good"
 
-# The flop that holds a chain's bit after the given number of shifts. Repair buffers between
-# two flops end the walk early, which still leaves the flop inside the chain.
+# BUFFERS
+# A routed netlist has a port buffer behind each scan input and hold buffers inside the chains,
+# so the walk goes on through every buffer.
+set buffers {}
+foreach {match input output} [regexp -all -inline {BUFx\w+_ASAP7_75t_\w+\s+\S+\s*\(\.A\(([^)]*)\),\s*\.Y\(([^)]*)\)\);} $text] {
+  dict set buffers [string trim $input] [string trim $output]
+}
+
+# The flop that holds a chain's bit after the given number of shifts.
 proc flop_at {chain steps} {
   set net "scan_in\[$chain\]"
   set found {}
-  for {set step 0} {$step < $steps && [dict exists $::feeds $net]} {incr step} {
+  for {set step 0} {$step < $steps} {incr step} {
+    while {![dict exists $::feeds $net] && [dict exists $::buffers $net]} {
+      set net [dict get $::buffers $net]
+    }
+    if {![dict exists $::feeds $net]} {
+      break
+    }
     set found [dict get $::feeds $net]
     set net [dict get $::outputs [lindex $found 0]]
   }

@@ -25,7 +25,7 @@ set swapped 0
 set wanted [expr {[llength [$block getInsts]] * 2 / 5}]
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {_ASAP7_75t_(R|L)$} $name] || [[$inst getMaster] getType] ne "CORE"} {
+  if {![regexp {_ASAP7_75t_(R|L)$} $name] || [[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch]} {
     continue
   }
   set sequential [regexp {^(DFF|SDF|DHL|DLL|ICG)} $name]

@@ -51,3 +51,29 @@ bbrx24,setup_slack_ns,0.029859
 bbrx24,synth_cells,58617
 bbrx24,timed_endpoints,79097
 bbrx24,wire_length_um,517562
+bbrx_eco1,bench_complex_taps_per_cycle,32
+bbrx_eco1,bench_complex_taps_per_cycle_cell,32
+bbrx_eco1,bench_correlations_per_cycle,2
+bbrx_eco1,bench_correlations_per_cycle_cell,2
+bbrx_eco1,bench_correlations_per_cycle_jitter,2
+bbrx_eco1,bench_switch_cl_to_wl_ns,6.225
+bbrx_eco1,bench_switch_rows_stored,9
+bbrx_eco1,bench_switch_sample_loads,108
+bbrx_eco1,bench_switch_symbol_halves,1984
+bbrx_eco1,bench_switch_symbol_mismatches,0
+bbrx_eco1,bench_switch_wl_to_cl_ns,5.095
+bbrx_eco1,bench_vector_ops_per_cycle,1
+bbrx_eco1,bench_vector_ops_per_cycle_cell,1
+bbrx_eco1,cell_area_um2,9540.64
+bbrx_eco1,core_area_um2,32519.2
+bbrx_eco1,die_area_um2,33319.4
+bbrx_eco1,excepted_endpoints,2764
+bbrx_eco1,exceptions,66
+bbrx_eco1,hold_slack_ns,0.006608
+bbrx_eco1,max_delays_ns,8.211
+bbrx_eco1,period_ns,0.909
+bbrx_eco1,power_mw,62.3504
+bbrx_eco1,setup_slack_ns,0.042657
+bbrx_eco1,synth_cells,55125
+bbrx_eco1,timed_endpoints,69371
+bbrx_eco1,wire_length_um,485514

@@ -51,6 +51,32 @@ bbrx24,setup_slack_ns,0.029859
 bbrx24,synth_cells,58617
 bbrx24,timed_endpoints,79097
 bbrx24,wire_length_um,517562
+bbrx24_eco1,bench_complex_taps_per_cycle,48
+bbrx24_eco1,bench_complex_taps_per_cycle_cell,48
+bbrx24_eco1,bench_correlations_per_cycle,2
+bbrx24_eco1,bench_correlations_per_cycle_cell,2
+bbrx24_eco1,bench_correlations_per_cycle_jitter,2
+bbrx24_eco1,bench_switch_cl_to_wl_ns,4.975
+bbrx24_eco1,bench_switch_rows_stored,9
+bbrx24_eco1,bench_switch_sample_loads,94
+bbrx24_eco1,bench_switch_symbol_halves,2200
+bbrx24_eco1,bench_switch_symbol_mismatches,0
+bbrx24_eco1,bench_switch_wl_to_cl_ns,5.745
+bbrx24_eco1,bench_vector_ops_per_cycle,1
+bbrx24_eco1,bench_vector_ops_per_cycle_cell,1
+bbrx24_eco1,cell_area_um2,10487.3
+bbrx24_eco1,core_area_um2,34709.6
+bbrx24_eco1,die_area_um2,35536.1
+bbrx24_eco1,excepted_endpoints,2956
+bbrx24_eco1,exceptions,66
+bbrx24_eco1,hold_slack_ns,0.008319
+bbrx24_eco1,max_delays_ns,8.211
+bbrx24_eco1,period_ns,0.909
+bbrx24_eco1,power_mw,63.6035
+bbrx24_eco1,setup_slack_ns,0.029859
+bbrx24_eco1,synth_cells,58362
+bbrx24_eco1,timed_endpoints,79097
+bbrx24_eco1,wire_length_um,517687
 bbrx_eco1,bench_complex_taps_per_cycle,32
 bbrx_eco1,bench_complex_taps_per_cycle_cell,32
 bbrx_eco1,bench_correlations_per_cycle,2

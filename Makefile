@@ -168,7 +168,7 @@ finish: synth
 eco-picture: finish
 	PICTURE_DEF=$(BUILD)/11_final.def PICTURE_PNG=$(BUILD)/eco.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/eco_picture.tcl > $(BUILD)/eco_picture.log 2>&1
-	convert $(BUILD)/eco.png -resize 900x -colors 32 doc/$(CONFIG).png
+	convert $(BUILD)/eco.png -resize 900x -colors 32 -strip -define png:exclude-chunks=date,time doc/$(CONFIG).png
 	@ls -l $(BUILD)/eco*.png doc/$(CONFIG).png
 endif
 

@@ -575,3 +575,52 @@ What stays open
   with shapes of their own that stay unchecked are listed above. The
   placing of a cut needs the window to hold more shapes than a tap cell, so
   a notch window's cut can be ambiguous (seed 122) or empty.
+
+ECO 1 layouts
+-------------
+
+The ECO levels change a few cells and nets of the release layouts, so their
+draws were aimed at the windows that the change reaches. ``flow/eco_shapes.tcl``
+writes the box of every ECO cell and of every wire and via of the nets that
+the ECO added or rerouted, and ``tests/drc/drc_windows.py --touch`` lists the
+windows that these boxes reach within the same 1 um and fails while any of
+them was never placed (``make eco-windows CONFIG=LEVEL DRC_RUNS="..."``). It
+failed on the first draw alone, with 19 of the 25 windows of ``bbrx_eco1``
+and 27 of the 40 of ``bbrx24_eco1`` never placed.
+
+To choose seeds we started draws and stopped each once its cuts were
+written, placed the cuts, and took the fewest seeds that covered the ECO's
+windows, then ran those to the end (``signoff run signoff/LEVEL.toml --only
+drc --seed N --out build/LEVEL/drc_seedN``). The read strobe runs about
+95 um along rows 11 and 12 to the west edge, so the change reaches a band of
+windows there and the decoder's windows near the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout (sha256 of DEF, GDS)
+     - Draws run to the end
+     - Windows placed
+     - ECO windows checked
+     - Violations
+   * - ``bbrx_eco1``
+     - ``d1a887c6...29df``, ``8ca8909f...4aec``
+     - seeds 0, 2, 3, 12, 13, 14 (19 seeds probed)
+     - 212 of 345
+     - 25 of 25
+     - 0 in every draw
+   * - ``bbrx24_eco1``
+     - ``92bc521e...0e9f``, ``bc64f92e...345b``
+     - seeds 0, 1, 2, 3, 5, 7, 9 (10 seeds probed)
+     - 229 of 384
+     - 40 of 40
+     - 0 in every draw
+
+The windows of ``bbrx_eco1`` that the ECO reaches are c00r11 to c08r11,
+c00r12 to c10r12, c09r09, c09r10, c09r11, c10r09 and c10r11.
+Those of ``bbrx24_eco1`` are rows 9 to 13 of columns 0 and 1, rows 8, 9,
+12 and 13 of columns 2 and 3, rows 8 to 13 of columns 4 and 5, rows 12 and
+13 of columns 6 to 9, and c10r12 and c11r12. Each of the 13
+draws ran to the end with the deck finished on every cut, and ``make
+eco-windows`` passes on each level with the runs above.

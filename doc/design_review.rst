@@ -11,7 +11,9 @@ changes (L), and budgets (B). The plan was fixed as stated below, and
 Findings P1 to P5 came later, from reading the plan against the requirements.
 They are settled in *BBRX interface*. Findings D1 to D5 came from the same
 kind of review of the derivative ``bbrx24`` (``TAPS`` = 24), before its
-outline was fixed.
+outline was fixed. Findings E1 to E5 came from the review of ECO 1, which
+adds the HWCFG register to the routed layouts of release 1.1. E2 was checked
+and is not a fault.
 
 The last column names the testbench run (by its ``+test=`` plusarg) or the
 flow run that covers each finding, with its result. Every testbench run
@@ -269,3 +271,58 @@ the architecture gets the same review.
      - ``bbrx`` rebuilt with the shared scripts: the synthesized netlist and
        the final DEF have the sha256 of release 1.0 (from a clean clone: synthesized netlist and final DEF equal to
        release 1.0's by sha256)
+   * - E1
+     - Resynthesizing the read path would sweep gates that fed only the
+       changed ``hrdata`` bits and remove start cells, which the frozen
+       placement forbids, and rewiring a new cone to the port net would drop
+       the port buffer that the electrical check asks for.
+     - high
+     - The ECO only adds cells. Each ``hrdata`` bit that HWCFG sets takes an
+       OR gate (AND-OR for the revision bits 8 to 11) with the decoded HWCFG
+       read in front of its existing port buffer, and the goal on removed
+       cells is zero.
+     - the frozen, electrical and equiv checks of ``bbrx_eco1`` and
+       ``bbrx24_eco1`` (no start cell removed, moved or resized, 14 and 15
+       cells added, port buffers kept), and the patched RTL proved equal to
+       each final netlist (670 of 670 points; runs/eco_1)
+   * - E2
+     - The lock rule seemed to ask for a locked limits file of each ECO
+       level's own, so the lock check would fail.
+     - none
+     - Not a fault. A configuration of another name that includes the base
+       configuration's locked limits passes the lock check.
+     - the lock check of each ECO level in CI and in its sign-off (1 of 1
+       items, with ``bbrx24.limits.toml`` and its outline goal)
+   * - E3
+     - The DRC deck checks about a fifth of the windows in a run, so the
+       ECO's shapes (the AHB slave, the west-edge ``hrdata`` buffers and the
+       rerouted nets) would each be checked with about 20% chance, and the
+       window draws of release 1.1 were made on the old shapes.
+     - medium
+     - The windows that the ECO's cells and its new and rerouted nets reach
+       are listed, and further seeds are drawn until each has been checked.
+     - ``make eco-windows`` on each ECO layout: the 25 windows that the ECO
+       reaches in ``bbrx_eco1`` checked by 6 draws, the 40 of
+       ``bbrx24_eco1`` by 7, 0 violations in every draw (runs/drc_windows)
+   * - E4
+     - Two more full benches and early checks on routed ECO databases would
+       take CI to 45 to 60 minutes.
+     - medium
+     - CI runs the ECO levels' lock, design and bench checks and the early
+       check on the resynthesized patched netlist. Their routing and every
+       other check stay in ``make signoff``.
+     - a timed ``make test`` on a clean clone: 17 steps passed in 31 min on a
+       machine shared with a whole sign-off and three DRC draws, the three
+       groups side by side (an earlier clean-clone run took 19 min 24 s)
+   * - E5
+     - The testbench counts 0x04C among its unused addresses and expects
+       zero there in ``random_ops``, so the patched design fails the bench at
+       both sizes. A read in every reset cannot hold for ``hresetn``, since
+       the port takes no transfer then.
+     - high
+     - The unused entry moves to 0x050. HWCFG joins the read-only checks and
+       is read during the core and sample resets and in the first cycle after
+       each of the three resets.
+     - ``random_ops`` and ``resets`` of both ECO levels in four-state
+       simulation and in the sign-off's bench (18 of 18), and the fault
+       ``hwcfg_wrong_taps`` that the bench catches (runs/eco_1)

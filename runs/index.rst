@@ -166,3 +166,30 @@ Runs
      -
      -
      - clock_switch
+   * - scan enable with scan_en free, bbrx and bbrx24 release layouts
+     - timing only
+     - SE pins: +3,832.3 (bbrx), +3,957.6 (bbrx24) at SS
+     - 0
+     - SE pins: +46.1, +35.5 (FF)
+     -
+     -
+     -
+     - scan_enable
+   * - rise and fall of the clock cells, bbrx and bbrx24 release layouts
+     - timing only
+     - clk_core low phase 431.0 at the merge gate (SS)
+     -
+     -
+     -
+     -
+     -
+     - clock_edges
+   * - ECO 1, bbrx_eco1 and bbrx24_eco1, make signoff in the working build
+     - ECO stage, GDS, whole sign-off
+     - bbrx_eco1: +42.7 wlan; bbrx24_eco1: +29.9 wlan (SS, extracted)
+     - 0
+     - bbrx_eco1 +6.6, bbrx24_eco1 +8.3 (FF)
+     - 0
+     - 0
+     - 18 and 19 cells added, none removed or moved
+     - eco_1

@@ -13,12 +13,25 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 
 The repository builds two configurations of the same RTL, chosen by one
 setting (`CONFIG`, whose settings file in `flow/` gives the correlator length
-`TAPS`):
+`TAPS`), and one ECO level on the released layout of each:
 
 | Configuration | Correlators | Complex taps per core cycle | Outline (bounding box, 3:2 L) | Build |
 |---|---|---|---|---|
 | `bbrx` (releases 1.0 and 1.1) | two of 16 taps | 32 | 223.56 x 149.04 um | `make ...` |
 | `bbrx24` (release 1.1) | two of 24 taps, as the specification asks | 48 | 230.904 x 153.9 um | `make ... CONFIG=bbrx24` |
+| `bbrx_eco1` (ECO 1 on `bbrx`) | two of 16 taps | 32 | as `bbrx` | `make ... CONFIG=bbrx_eco1` |
+| `bbrx24_eco1` (ECO 1 on `bbrx24`) | two of 24 taps | 48 | as `bbrx24` | `make ... CONFIG=bbrx24_eco1` |
+
+ECO 1 adds the read-only register HWCFG at 0x04C, which gives `TAPS` and the
+revision (1), so that the firmware can tell the two sizes apart. It was
+added to the routed layouts of release 1.1 as a functional ECO: 18 cells in
+`bbrx_eco1` and 19 in `bbrx24_eco1` (a read decoder, an OR or AND-OR gate in
+front of each `hrdata` port buffer that HWCFG sets, and a tie-high and
+tie-low pair for each revision bit), with no start cell removed, moved or
+resized and only the 31 and 33 changed nets routed again (runs/eco_1). The
+RTL and testbench changes are the patches in `eco/`, applied to a copy in
+the build folder, so `rtl/` and `tb/` stay as released and `bbrx` and
+`bbrx24` still rebuild to the final DEFs of release 1.1.
 
 ![Routed layout of bbrx24: L-shaped outline with the north-east quarter cut out for the front end, vector banks in the centre, matched filter under the notch, slices to the west](doc/bbrx24_routed.png)
 
@@ -27,68 +40,105 @@ setting (`CONFIG`, whose settings file in `flow/` gives the correlator length
 empty build folder (runs/release_1_1), `make signoff` and then
 `signoff run ... --release` gave `SIGNOFF PASS` for both configurations in
 the modes `wlan`, `cellular` and `shift` at every corner, with every project
-check passing on the same databases and nothing open. `bbrx` rebuilt to the
+check passing on the same databases and nothing open then (the `clk_core`
+low phase has since been listed as an open miss, below). `bbrx` rebuilt to the
 final DEF of release 1.0 (commit 16bd35f) byte for byte. The memories'
 timing and power views are typical only, so the figures that rest on them
 are estimates. What the runs left unchecked is listed in runs/release_1_1.
 
+**ECO 1 is signed off on both ECO levels in this repository's build, and
+is not released yet.** `make signoff CONFIG=bbrx24_eco1` and `make signoff
+CONFIG=bbrx_eco1` gave `SIGNOFF PASS` with the frozen check and every
+project check passing on the same databases (runs/eco_1), and further DRC
+draws checked every window that the ECO reaches (runs/drc_windows). Release
+1.2, the same runs from a clean clone followed by the release runs of both
+ECO levels, has not been made. The `clk_core` low phase with the layout's
+delays (431 ps against 454.5 ps) is open in every level (`signoff/pending`).
+
 **RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
-handshakes hold from any start state"). Since then the only RTL change is
-the correlator length's define, which leaves `bbrx` as it was. A later RTL
-change needs a reason from a report, a review or a failing test. CI runs
-coverage from the freeze on.
+handshakes hold from any start state"). Since then `rtl/` has changed only
+in the correlator length's define, which leaves `bbrx` as it was. ECO 1
+changes the RTL after the freeze, as a patch in `eco/`, because the
+sequencer's firmware must read `TAPS` to fill the last code word, choose
+pass counts and time the first result, and no register gave it (*BBRX
+design review*, findings E1 to E5). A later RTL change needs a
+reason from a report, a review or a failing test. CI runs coverage from the
+freeze on.
 
 ## Targets and results
 
-Every figure comes from `make signoff` on the clean clone of runs/release_1_1:
-the sign-off command's report, or the project's checks that ran on the same
-database. The `bbrx` figures equal those of release 1.0 (runs/release_1_0). Timing is on extracted parasitics with 5% OCV, setup at SS and hold
+The `bbrx` and `bbrx24` figures come from `make signoff` on the clean clone
+of runs/release_1_1: the sign-off command's report, or the project's checks
+that ran on the same database. The `bbrx` figures equal those of release 1.0
+(runs/release_1_0). The ECO columns come from `make signoff` of each ECO
+level in this repository's build (runs/eco_1), not yet from a release
+clone. Timing is on extracted parasitics with 5% OCV, setup at SS and hold
 at FF unless stated.
 
-| Target (specification) | Limit | bbrx | bbrx24 |
-|---|---|---|---|
-| Setup, wlan (909 ps) | slack >= 0 | +42.7 ps | +29.9 ps |
-| Setup, cellular (1,302 ps) | slack >= 0 | +262.4 ps | +245.0 ps |
-| Setup, shift (10 ns) | slack >= 0 | +653.5 ps | +718.3 ps |
-| Hold, every mode and corner | slack >= 0 | +5.6 ps (FF, shift, sample port into the FIFO macro) | +8.3 ps (FF, shift) |
-| Operation port in, 410 / 585 ps budget | slack >= 0 | setup +93.0 ps (wlan), hold +14.3 ps (shift) | setup +74.5 ps (wlan), hold +24.0 ps (shift) |
-| Operation port out (`op_ready`), 365 / 520 ps | slack >= 0 | setup +221.4 ps (wlan), hold +54.7 ps (shift) | setup +99.8 ps (wlan), hold +51.3 ps (shift) |
-| Soft symbols out, 365 / 520 ps | slack >= 0 | setup +181.5 ps (wlan), hold +46.1 ps (shift) | setup +96.7 ps (wlan), hold +39.6 ps (wlan, shift) |
-| Soft symbols in (`sym_ready`), 410 / 585 ps | slack >= 0 | setup +52.2 ps (wlan), hold +26.4 ps (shift) | setup +37.6 ps (wlan), hold +27.1 ps (shift) |
-| AHB-Lite in, 1.8 ns | slack >= 0 | setup +1,471.1 ps, hold +23.4 ps (shift) | setup +1,476.8 ps, hold +19.1 ps (shift) |
-| AHB-Lite out, 1.8 ns | slack >= 0 | setup +947.9 ps, hold +82.4 ps (shift) | setup +731.3 ps, hold +97.8 ps (shift) |
-| Sample port, 50% of the period | slack >= 0 | setup +5,186.4 ps (shift), hold +5.3 ps (shift) | setup +5,120.5 ps (shift), hold +44.1 ps (shift) |
-| Scan ports, 40% of the period | slack >= 0 | in: setup +5,368.4, hold +9.6 ps; out: setup +5,305.4, hold +41.6 ps | in: setup +5,359.3, hold +8.1 ps; out: setup +5,278.3, hold +43.7 ps |
-| Vector operations per core cycle, WLAN / cellular | 1.0 | 1.0 / 1.0 | 1.0 / 1.0 |
-| Complex correlations per core cycle, WLAN / cellular | 2.0 of 24 taps | 2.0 / 2.0 of 16 taps | 2.0 / 2.0 of 24 taps |
-| Complex taps per core cycle, WLAN / cellular | 48 | 32 / 32 | 48 / 48 |
-| Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns (RTL), 6.78 ns SS and 5.30 ns FF (final netlist with delays) | 5.75 ns (RTL), 6.14 ns SS and 5.96 ns FF (final netlist with delays) |
-| Clock switch, clk_cl to clk_wl | 7.81 ns | 6.23 ns (RTL), 6.25 ns SS and 6.43 ns FF (final netlist with delays) | 4.98 ns (RTL), 5.37 ns SS and 5.19 ns FF (final netlist with delays) |
-| Shortest clk_core phase across a switch | 454.5 ps | 455 ps (RTL); with the layout's delays no shorter than the running clock's own, 431 ps low at SS (see below) | 455 ps (RTL); with the layout's delays no shorter than the running clock's own, 432 ps low at SS |
-| Switch output against the model | bit-exact | 0 mismatches (1,984 symbol halves in the bench; 2,022 SS and 2,036 FF with delays) | 0 mismatches (2,336 symbol halves with delays at SS and at FF) |
-| Quiet ports in a switch | assertions hold | 4 assertions hold in all 11 runs in four-state simulation, and fire on a planted fault; the sign-off bench cannot carry them | the same |
-| Equivalence, RTL to final netlist | proved | RTL = stitched and stitched = final (45,992 points) | RTL = stitched and stitched = final (52,492 points) |
-| Scan shift, 16 chains | every chain | 11,303 flops, 0 wrong bits, stitched and final netlists | 12,928 flops, 0 wrong bits, stitched and final netlists |
-| Gate-level runs | every run | 11 runs on the synthesized and the final netlist, 4 starts each | the same |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100%, with no exclusion that holds only at 16 taps |
-| Mutants, all / control | 85% / 70% | 100% / 95% | 100% / 95% |
-| Insertion, either synthesizer pin (SS) | 350 ps | 248.7 ps (pin to root 42.6, tree 194.3) | 256.8 ps (pin to root 42.6, tree 201.9) |
-| clk_core skew per mode (SS) | 80 ps | 28.2 ps | 25.6 ps |
-| Modes at every port register | 25 ps | 1.5 ps at SS, 1.1 at TT, 1.0 at FF | 1.1 ps at SS, 0.8 at TT, 0.8 at FF |
-| SLVT share | 32% | 8.3%, no SLVT flop | 9.8%, no SLVT flop |
-| Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS (estimate) | 1.85% VDD, 1.60% VSS (estimate) |
-| Utilization over the L core | 53% | 52.5% final (50.9% placed) | 52.9% final (51.6% placed) |
-| Die area | 33,320 um2 (bbrx's outline) | 33,319.4 um2 | 35,536.1 um2 (outline of its own, no locked bound yet) |
-| Size | about 50,000 cells | 55,127 synthesized (TAPS 16) | 58,617 synthesized (TAPS 24) |
-| Power on the workload, TT | none | 62.35 mW (estimate) | 63.60 mW (estimate) |
-| DRC, LVS, router violations | none | 0, pass, 0; DRC draws checked 262 of 345 windows, 6 with shapes unchecked (runs/drc_windows) | 0, pass, 0; DRC draws checked 270 of 384 windows, 18 with shapes unchecked (runs/drc_windows) |
+| Target (specification) | Limit | bbrx | bbrx24 | bbrx_eco1 | bbrx24_eco1 |
+|---|---|---|---|---|---|
+| Setup, wlan (909 ps) | slack >= 0 | +42.7 ps | +29.9 ps | +42.7 ps | +29.9 ps |
+| Setup, cellular (1,302 ps) | slack >= 0 | +262.4 ps | +245.0 ps | +260.9 ps | +247.2 ps |
+| Setup, shift (10 ns) | slack >= 0 | +653.5 ps | +718.3 ps | +653.1 ps | +718.3 ps |
+| Hold, every mode and corner | slack >= 0 | +5.6 ps (FF, shift, sample port into the FIFO macro) | +8.3 ps (FF, shift) | +6.6 ps (FF, shift) | +8.3 ps (FF, shift) |
+| Operation port in, 410 / 585 ps budget | slack >= 0 | setup +93.0 ps (wlan), hold +14.3 ps (shift) | setup +74.5 ps (wlan), hold +24.0 ps (shift) | setup +91.4 ps (wlan), hold +14.5 ps (shift) | setup +73.7 ps (wlan), hold +24.9 ps (wlan) |
+| Operation port out (`op_ready`), 365 / 520 ps | slack >= 0 | setup +221.4 ps (wlan), hold +54.7 ps (shift) | setup +99.8 ps (wlan), hold +51.3 ps (shift) | setup +212.2 ps (wlan), hold +54.9 ps (shift) | setup +99.0 ps (wlan), hold +46.0 ps (shift) |
+| Soft symbols out, 365 / 520 ps | slack >= 0 | setup +181.5 ps (wlan), hold +46.1 ps (shift) | setup +96.7 ps (wlan), hold +39.6 ps (wlan, shift) | setup +172.2 ps (wlan), hold +46.3 ps (wlan) | setup +96.0 ps (wlan), hold +34.2 ps (shift) |
+| Soft symbols in (`sym_ready`), 410 / 585 ps | slack >= 0 | setup +52.2 ps (wlan), hold +26.4 ps (shift) | setup +37.6 ps (wlan), hold +27.1 ps (shift) | setup +50.7 ps (wlan), hold +26.7 ps (shift) | setup +36.9 ps (wlan), hold +27.9 ps (wlan) |
+| AHB-Lite in, 1.8 ns | slack >= 0 | setup +1,471.1 ps, hold +23.4 ps (shift) | setup +1,476.8 ps, hold +19.1 ps (shift) | setup +1,471.1 ps, hold +23.6 ps (shift) | setup +1,476.8 ps, hold +20.5 ps (shift) |
+| AHB-Lite out, 1.8 ns | slack >= 0 | setup +947.9 ps, hold +82.4 ps (shift) | setup +731.3 ps, hold +97.8 ps (shift) | setup +926.3 ps, hold +82.7 ps (shift); through the ECO +952.1 ps | setup +719.3 ps, hold +114.8 ps (shift); through the ECO +763.1 ps |
+| Sample port, 50% of the period | slack >= 0 | setup +5,186.4 ps (shift), hold +5.3 ps (shift) | setup +5,120.5 ps (shift), hold +44.1 ps (shift) | setup +5,185.3 ps (shift), hold +5.5 ps (shift) | setup +5,120.4 ps (shift), hold +45.5 ps (shift) |
+| Scan ports, 40% of the period | slack >= 0 | in: setup +5,368.4, hold +9.6 ps; out: setup +5,305.4, hold +41.6 ps | in: setup +5,359.3, hold +8.1 ps; out: setup +5,278.3, hold +43.7 ps | in: setup +5,367.3, hold +9.8 ps; out: setup +5,317.4, hold +47.7 ps | in: setup +5,359.2, hold +9.5 ps; out: setup +5,271.9, hold +38.4 ps |
+| Vector operations per core cycle, WLAN / cellular | 1.0 | 1.0 / 1.0 | 1.0 / 1.0 | 1.0 / 1.0 | 1.0 / 1.0 |
+| Complex correlations per core cycle, WLAN / cellular | 2.0 of 24 taps | 2.0 / 2.0 of 16 taps | 2.0 / 2.0 of 24 taps | 2.0 / 2.0 of 16 taps | 2.0 / 2.0 of 24 taps |
+| Complex taps per core cycle, WLAN / cellular | 48 | 32 / 32 | 48 / 48 | 32 / 32 | 48 / 48 |
+| Clock switch, clk_wl to clk_cl | 7.81 ns | 5.10 ns (RTL), 6.78 ns SS and 5.30 ns FF (final netlist with delays) | 5.75 ns (RTL), 6.14 ns SS and 5.96 ns FF (final netlist with delays) | 5.10 ns (RTL), 6.78 ns SS and 5.30 ns FF (final netlist with delays) | 5.75 ns (RTL), 6.14 ns SS and 5.96 ns FF (final netlist with delays) |
+| Clock switch, clk_cl to clk_wl | 7.81 ns | 6.23 ns (RTL), 6.25 ns SS and 6.43 ns FF (final netlist with delays) | 4.98 ns (RTL), 5.37 ns SS and 5.19 ns FF (final netlist with delays) | 6.23 ns (RTL), 6.25 ns SS and 6.43 ns FF (final netlist with delays) | 4.98 ns (RTL), 5.37 ns SS and 5.19 ns FF (final netlist with delays) |
+| Shortest clk_core phase | 454.5 ps | **open**: 455 ps (RTL), but 431 ps low at SS with the layout's delays (see below) | **open**: 455 ps (RTL), but 432 ps low at SS with the layout's delays | **open**: 431 ps low at SS with the layout's delays, the clock tree of `bbrx` | **open**: 431 ps low at SS with the layout's delays, the clock tree of `bbrx24` |
+| Switch output against the model | bit-exact | 0 mismatches (1,984 symbol halves in the bench; 2,022 SS and 2,036 FF with delays) | 0 mismatches (2,336 symbol halves with delays at SS and at FF) | 0 mismatches (1,984 symbol halves in the bench), none with delays | 0 mismatches (2,200 symbol halves in the bench), none with delays |
+| Quiet ports in a switch | assertions hold | 4 assertions hold in all 11 runs in four-state simulation, and fire on a planted fault; the sign-off bench cannot carry them | the same | the same, on the patched RTL | the same, on the patched RTL |
+| Equivalence, RTL to final netlist | proved | RTL = stitched and stitched = final (45,992 points) | RTL = stitched and stitched = final (52,492 points) | patched RTL = final netlist (670 of 670 points), and the sign-off's equiv against the resynthesized patched netlist | the same (670 of 670 points) |
+| Scan shift, 16 chains | every chain | 11,303 flops, 0 wrong bits, stitched and final netlists | 12,928 flops, 0 wrong bits, stitched and final netlists | 11,303 flops, 0 wrong bits, final netlist | 12,928 flops, 0 wrong bits, final netlist |
+| Gate-level runs | every run | 11 runs on the synthesized and the final netlist, 4 starts each | the same | the same | the same |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100%, with no exclusion that holds only at 16 taps | 100%, 100% | 100%, 100% |
+| Mutants, all / control | 85% / 70% | 100% / 95% | 100% / 95% | 100% / 95%, and the HWCFG fault caught | 100% / 95%, and the HWCFG fault caught |
+| Insertion, either synthesizer pin (SS) | 350 ps | 248.7 ps (pin to root 42.6, tree 194.3) | 256.8 ps (pin to root 42.6, tree 201.9) | 248.7 ps (tree kept) | 256.8 ps (tree kept) |
+| clk_core skew per mode (SS) | 80 ps | 28.2 ps | 25.6 ps | 28.2 ps | 25.6 ps |
+| Modes at every port register | 25 ps | 1.5 ps at SS, 1.1 at TT, 1.0 at FF | 1.1 ps at SS, 0.8 at TT, 0.8 at FF | 1.5 ps at SS | 1.1 ps at SS |
+| SLVT share | 32% | 8.3%, no SLVT flop | 9.8%, no SLVT flop | 8.3%, no SLVT flop | 9.8%, no SLVT flop |
+| Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS (estimate) | 1.85% VDD, 1.60% VSS (estimate) | 1.70% on the worse rail (estimate) | 1.85% on the worse rail (estimate) |
+| Utilization over the L core | 53% | 52.5% final (50.9% placed) | 52.9% final (51.6% placed) | 52.5% final | 52.9% final |
+| Die area | 33,320 um2 (bbrx's outline) | 33,319.4 um2 | 35,536.1 um2 (outline of its own, no locked bound yet) | 33,319.4 um2 | 35,536.1 um2 |
+| Size | about 50,000 cells | 55,127 synthesized (TAPS 16) | 58,617 synthesized (TAPS 24) | 55,125 synthesized from the patched RTL; the layout keeps the release's cells | 58,362 synthesized from the patched RTL; the layout keeps the release's cells |
+| Power on the workload, TT | none | 62.35 mW (estimate) | 63.60 mW (estimate) | 62.35 mW (estimate) | 63.60 mW (estimate) |
+| ECO: start cells removed, moved, resized; cells added; nets routed again | none removed or moved | — | — | 0, 0, 0; 14 by the frozen check (18 with the 4 open tie cells); 31 | 0, 0, 0; 15 (19); 33 |
+| DRC, LVS, router violations | none | 0, pass, 0; DRC draws checked 262 of 345 windows, 6 with shapes unchecked (runs/drc_windows) | 0, pass, 0; DRC draws checked 270 of 384 windows, 18 with shapes unchecked (runs/drc_windows) | 0, pass, 0; all 25 windows that the ECO reaches checked by 6 draws (runs/drc_windows) | @DRC24@ |
 
-With the layout's delays the merge gate falls slower than it rises, so every
-low phase of a running clock is shorter than half the `clk_wl` period: 431 ps
-at the merge gate and 421 ps at the port registers at SS (444 and 435 ps at
-FF). The switch adds no shorter phase, and the timer's pulse width check
-gives the narrowest low pulse 341.7 ps of slack. The limit of 454.5 ps
-therefore holds in the zero-delay runs only (runs/clock_switch).
+With the layout's delays the merge gate (OR3x4) falls 23.5 ps slower than
+it rises, so every low phase of a running clock is shorter than half the
+`clk_wl` period: 431 ps at the merge gate and down to 418 ps (`bbrx`) and
+415.9 ps (`bbrx24`) at the port registers at SS (runs/clock_edges, which
+gives the rise and fall of every clock cell for a later base-layer
+revision). The limit of 454.5 ps holds in the zero-delay runs only, so this
+is a miss, listed in `signoff/pending` for every level. The ECO levels keep
+the clock tree and with it the miss.
+
+Not checked, or checked only in part:
+
+- The scan-enable network is not timed in the `shift` mode, which holds
+  `scan_en` at 1. A separate timing run with `scan_en` free (runs/scan_enable)
+  gives every SE pin at least +3,832 ps of setup at SS and +35.5 ps of hold
+  at FF, the port registers' SE pins +4,361 ps and +122.7 ps. The capture
+  paths are timed by the released `shift` mode already.
+- The sign-off's rtl check rests 552 to 609 compare points on random cycles
+  in each level, and its gate-level runs and equivalence hold `scan_en` and
+  `test_mode` at 0.
+- The memories have typical views only, so the figures that rest on them are
+  estimates.
+- The DRC deck checks a draw of about a fifth of the windows per run. The
+  windows that the draws never reached are listed in runs/drc_windows.
+- The tie cells with open outputs in the ECO levels wait for a metal change
+  that no check has exercised.
 
 ## Layout of the repository
 
@@ -99,10 +149,11 @@ therefore holds in the zero-delay runs only (runs/clock_switch).
 | `tb/` | the reference model and the self-checking testbench |
 | `tests/` | the four-state reset check (`reset/`), the scan shift check (`scan/`), the probe and the timing-check classification of the switch run with delays (`switch/`), the drop estimate of a derivative (`power/`), the count of the windows that the DRC draws checked (`drc/`) and the planted bad inputs of the project's checks with their generators (`cases/`) |
 | `constraints/` | SDC by mode (`wlan`, `cellular`, `shift`) and for the flow |
-| `flow/` | the layout scripts, one per stage, the project's own layout checks, and the settings of each configuration (`bbrx.mk`, `bbrx24.mk`) |
+| `flow/` | the layout scripts, one per stage, the ECO stage (`eco.tcl`), the project's own layout checks and analyses, and the settings of each configuration and ECO level (`bbrx.mk`, `bbrx24.mk`, `bbrx_eco1.mk`, `bbrx24_eco1.mk`) |
+| `eco/` | the RTL and testbench patches of ECO 1, which make applies to a copy of `rtl/`, `tb/` and `sim/` in `build/LEVEL/src` |
 | `tools/` | everything that names a tool: synthesis script, make include, versions |
 | `signoff/` | the sign-off configuration of each configuration and the specification's limits |
-| `designs/` | the design description of `bbrx24`, written from `design.json` by `derive.py` |
+| `designs/` | the design descriptions of `bbrx24` and the ECO levels, written from `design.json` by `derive.py` |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -113,13 +164,20 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is
 the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 Every target takes `CONFIG=bbrx24` for the derivative, which builds into
-`build/bbrx24`; without it the target builds `bbrx`.
+`build/bbrx24`, or `CONFIG=bbrx_eco1` or `CONFIG=bbrx24_eco1` for an ECO
+level, which builds its base's final database with the base's own targets
+and the ECO on top; without it the target builds `bbrx`.
 
-- Test command (what CI runs): `make test`, which runs every step for `bbrx`
-  and, for `bbrx24`, the lock, design and bench checks, the flow through
-  global placement, the early sign-off, the floorplan check and the
-  equivalence proof. The mutants, coverage and four-state runs of `bbrx24`
-  are left to its `make signoff`, to keep CI near 20 minutes
+- Test command (what CI runs): `make test`, three groups side by side, each
+  with its own log in `build/test`. `bbrx` gets every step. `bbrx24` gets
+  the lock, design and bench checks, the flow through global placement, the
+  early sign-off, the floorplan check and the equivalence proof. The ECO
+  levels get the lock, design and bench checks on the patched sources and
+  the early sign-off on the resynthesized patched netlist, whose scan bounds
+  stay open there because its chains are not stitched (`signoff/pending`).
+  The mutants, coverage and four-state runs of the other configurations and
+  the ECO's layout and its checks are left to `make signoff`, to keep CI near
+  20 minutes (runs/eco_1)
 - Flow through detailed placement with timing reports: `make place`
 - Placed layout picture: `make picture`
 - Hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per
@@ -129,6 +187,11 @@ Every target takes `CONFIG=bbrx24` for the derivative, which builds into
 - Worst paths and the slack of each interface on the final database: `make paths`
 - The correlator's register classes on the placed design: `make correlator-paths`
 - The clock switch on the final netlist with the layout's delays: `make switch-delays`
+- The scan-enable network with `scan_en` free, and the rise and fall of every clock
+  cell to the port registers: `make scan-enable`, `make clock-edges`
+- The ECO's layout picture with its cells marked: `make eco-picture CONFIG=bbrx_eco1`
+- The DRC windows that the ECO's cells and nets reach, against a list of DRC runs
+  (`DRC_RUNS`, each the `--out` of a `signoff run --only drc --seed N`): `make eco-windows`
 - Everything to GDS, the views, the whole sign-off and the project's own checks
   (switch with delays, equivalence from the RTL to the final netlist, paths, scan
   shift, clock tree, SLVT share, floorplan, reset, bench runs): `make signoff`

@@ -7,8 +7,11 @@ release 1.1, as the levels ``bbrx_eco1`` and ``bbrx24_eco1``. HWCFG gives
 testbench changes are the patches in ``eco/``, which make applies to a copy
 of ``rtl/``, ``tb/`` and ``sim/`` in ``build/LEVEL/src``. ``rtl/`` and
 ``tb/`` stay as released, and ``bbrx`` and ``bbrx24`` still rebuild to the
-final DEFs of release 1.1 (``2e30b22e...ccc6`` and ``3e2bf711...9bb3``),
-which we checked on this session's build before the ECO ran.
+final DEFs of release 1.1 (``2e30b22e...ccc6`` and ``3e2bf711...9bb3``).
+A clean clone of commit 3226906, which holds the ECO levels and their make
+targets, rebuilt both base configurations side by side with ``make finish``
+in 11 min, and the synthesized netlists and final DEFs have those sha256
+values byte for byte.
 
 The RTL changes after the freeze because the firmware needs ``TAPS`` and has
 no other way to read it. Release 1.1 reads zero at 0x04C, so the change is
@@ -178,7 +181,10 @@ its check fail on the ECO database (``SCAN FAIL: 1 of 16 chains do not shift
 as stitched``, ``MISS: SLVT share 81.7% is over 32%``). The other 29 checks
 of that run passed.
 
-Every project check passed on both ECO databases:
+``make signoff`` also built the hand-off views of each ECO level, the same 18
+files as for the base levels, in ``build/bbrx_eco1/views`` and
+``build/bbrx24_eco1/views``. Every project check passed on both ECO
+databases:
 
 .. list-table::
    :header-rows: 1

@@ -112,7 +112,7 @@ at FF unless stated.
 | Size | about 50,000 cells | 55,127 synthesized (TAPS 16) | 58,617 synthesized (TAPS 24) | 55,125 synthesized from the patched RTL; the layout keeps the release's cells | 58,362 synthesized from the patched RTL; the layout keeps the release's cells |
 | Power on the workload, TT | none | 62.35 mW (estimate) | 63.60 mW (estimate) | 62.35 mW (estimate) | 63.60 mW (estimate) |
 | ECO: start cells removed, moved, resized; cells added; nets routed again | none removed or moved | — | — | 0, 0, 0; 14 by the frozen check (18 with the 4 open tie cells); 31 | 0, 0, 0; 15 (19); 33 |
-| DRC, LVS, router violations | none | 0, pass, 0; DRC draws checked 262 of 345 windows, 6 with shapes unchecked (runs/drc_windows) | 0, pass, 0; DRC draws checked 270 of 384 windows, 18 with shapes unchecked (runs/drc_windows) | 0, pass, 0; all 25 windows that the ECO reaches checked by 6 draws (runs/drc_windows) | @DRC24@ |
+| DRC, LVS, router violations | none | 0, pass, 0; DRC draws checked 262 of 345 windows, 6 with shapes unchecked (runs/drc_windows) | 0, pass, 0; DRC draws checked 270 of 384 windows, 18 with shapes unchecked (runs/drc_windows) | 0, pass, 0; all 25 windows that the ECO reaches checked by 6 draws (runs/drc_windows) | 0, pass, 0; all 40 windows that the ECO reaches checked by 7 draws (runs/drc_windows) |
 
 With the layout's delays the merge gate (OR3x4) falls 23.5 ps slower than
 it rises, so every low phase of a running clock is shorter than half the

@@ -493,6 +493,21 @@ analysis = @test -f $(ANALYSIS_DB) || { echo "$(1): no $(ANALYSIS_DB)"; exit 1; 
   done; \
   [ $$failed -eq 0 ]
 
+# The register pin from which the functional modes count the operation and symbol port budgets,
+# and the worst setup path of each of those interfaces with its reconvergence credit, at SS, one
+# mode a session.
+.PHONY: port-reference
+port-reference:
+	@test -f $(ANALYSIS_DB) || { echo "port-reference: no $(ANALYSIS_DB)"; exit 1; }
+	@mkdir -p $(ANALYSIS_OUT); failed=0; \
+	for mode in wlan cellular; do \
+	  MODE=$$mode CORNER=slow DATABASE=$(ANALYSIS_DB) REPORT=$(ANALYSIS_OUT)/port_reference_$${mode}_slow.rpt \
+	    $(call check_database,flow/report_port_reference.tcl) > $(ANALYSIS_OUT)/port_reference_$${mode}_slow.log 2>&1 \
+	    || { failed=1; tail -5 $(ANALYSIS_OUT)/port_reference_$${mode}_slow.log; continue; }; \
+	  cat $(ANALYSIS_OUT)/port_reference_$${mode}_slow.rpt; \
+	done; \
+	[ $$failed -eq 0 ]
+
 .PHONY: scan-enable clock-edges
 scan-enable:
 	$(call analysis,scan_enable,scan enable)

@@ -289,13 +289,62 @@ session's build (``make paths``, worst over the modes, ps):
      - 38.4
 
 Only the AHB-Lite output paths pass through the ECO. The other interfaces
-moved by 0.2 to 9.3 ps although no cell or wire of theirs changed: the same
-``op_ready`` path times alike on both databases in a session without the
-mode constraints (323.6 ps in ``wlan``). Every port budget counts from the
-register that the sign-off's port-budget helper picks nearest the mean
-clock arrival, and we expect that pick, or the extracted coupling next to
-the new wires at the west edge, to account for the shifts, but we did not
-trace it. The tightest figures are the sample-port hold of ``bbrx_eco1``
+moved by 0.2 to 9.3 ps although no cell or wire of theirs changed. ``make
+port-reference CONFIG=LEVEL`` (``flow/report_port_reference.tcl``, on the
+final database of each level in this repository's build, at SS) traced the
+cause. The operation and symbol port budgets count from the register clock
+pin whose arrival lies nearest the mean of the clock's registers, and the
+ECO changed that pick in every level and functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, mode
+     - Reference pin of the base
+     - Reference pin with the ECO
+     - Reconvergence credit (ps)
+     - ``op_ready`` setup (ps)
+   * - ``bbrx``, ``wlan``
+     - ``u_store.buffer_words[149]``
+     - ``u_mf.u_line.entry[48][31]``
+     - 18.30 to 10.60
+     - 221.44 to 212.20
+   * - ``bbrx``, ``cellular``
+     - ``u_store.buffer_words[59]``
+     - ``u_slice[14].accrd_result[0]``
+     - 18.10 to 10.41
+     - 449.42 to 440.91
+   * - ``bbrx24``, ``wlan``
+     - ``u_opif.late_pending[0]``
+     - ``u_mf.g_corr[1].u_dwell.g_acc[6].value_q[8]``
+     - 10.56 to 10.56
+     - 99.78 to 99.03
+   * - ``bbrx24``, ``cellular``
+     - ``u_mf.u_line.entry[6][30]``
+     - ``u_mf.g_corr[1].u_dwell.g_acc[5].value_q[1]``
+     - 10.30 to 10.30
+     - 326.00 to 327.00
+
+In ``bbrx`` the new pin shares less of its clock path with the port
+registers, so the outputs lose 7.7 ps of reconvergence credit, and its
+capture arrival is 1.55 ps earlier (195.00 to 193.45 ps in ``wlan``): 9.2
+ps on ``op_ready`` and ``sym_data``. The inputs count from the same pin's
+late arrival, which is 1.5 ps later, so they lose 1.5 ps. In ``bbrx24`` the
+credit stays and only the arrival moves (under 1 ps).
+
+The pick moved because the mean moved by a few thousandths of a picosecond.
+No clock wire changed: the final DEFs differ only in the rerouted and new
+nets. But the new wires run beside clock wires, and extraction gave 32 of
+the 743 clock nets of ``bbrx`` up to 0.058 fF more, and 26 of the 763 of
+``bbrx24`` up to 0.052 fF more (the ``.caps`` files beside the reports,
+compared net by net). The final stage's arrival files then give 3,361 of
+10,704 register clock pins of ``bbrx`` up to 0.11 ps later, and 2,849 of
+12,297 of ``bbrx24`` up to 0.096 ps later. The mean moved by 0.0038 and
+0.0026 ps. So any change near a clock wire can move these port figures
+by the difference between two reference registers: up to 9.2 ps here.
+No budget was missed.
+
+The tightest figures are the sample-port hold of ``bbrx_eco1``
 (5.5 ps) and the ``scan_in`` holds (9.5 and 9.8 ps), each as before or
 better.
 

@@ -139,6 +139,11 @@ Not checked, or checked only in part:
   windows that the draws never reached are listed in runs/drc_windows.
 - The tie cells with open outputs in the ECO levels wait for a metal change
   that no check has exercised.
+- The operation and symbol port budgets count from the register clock pin
+  nearest the mean clock arrival. The ECO's wires beside clock wires moved
+  that mean by 0.004 ps and changed the pick, which moved those ports' slack
+  by up to 9.2 ps. Any later change near a clock wire can do the same
+  (runs/eco_1, `make port-reference`).
 
 ## Layout of the repository
 
@@ -189,6 +194,8 @@ and the ECO on top; without it the target builds `bbrx`.
 - The clock switch on the final netlist with the layout's delays: `make switch-delays`
 - The scan-enable network with `scan_en` free, and the rise and fall of every clock
   cell to the port registers: `make scan-enable`, `make clock-edges`
+- The register pin from which the port budgets count, with the worst setup path of
+  each budgeted port and the clock nets' extracted capacitance: `make port-reference`
 - The ECO's layout picture with its cells marked: `make eco-picture CONFIG=bbrx_eco1`
 - The DRC windows that the ECO's cells and nets reach, against a list of DRC runs
   (`DRC_RUNS`, each the `--out` of a `signoff run --only drc --seed N`): `make eco-windows`

@@ -515,6 +515,40 @@ scan-enable:
 clock-edges:
 	$(call analysis,clock_edges,clock edges)
 
+# A REVISION BY METAL ALONE
+# The ECO's final database with another revision set by wires alone (flow/eco_metal.tcl), in a
+# folder of its own, then proved against the patched RTL with that revision (with the stages of
+# that RTL's synthesis as hints), and seen to differ from the patched RTL with the ECO's own
+# revision, so that the proof can tell the two apart.
+METAL_REVISION ?= 2
+METAL_OUT = $(BUILD)/metal_rev$(METAL_REVISION)
+METAL_RTL = $(patsubst $(ECO_SRC)/%,$(METAL_OUT)/%,$(RTL_FILES))
+.PHONY: metal-revision
+metal-revision: RTL = $(METAL_RTL)
+metal-revision: $(SOURCES)
+	@test -n "$(ECO)" || { echo "metal-revision: $(CONFIG) is not an ECO configuration"; exit 1; }
+	@test -f $(BUILD)/11_final.odb || { echo "metal-revision: no $(BUILD)/11_final.odb"; exit 1; }
+	rm -rf $(METAL_OUT) && mkdir -p $(METAL_OUT) && cp -r $(ECO_SRC)/rtl $(METAL_OUT)/
+	sed -i -E "s/(localparam logic \[3:0\] HWCFG_REVISION = )4'd$(HWCFG_REVISION);/\14'd$(METAL_REVISION);/" \
+	  $(METAL_OUT)/rtl/bbrx_pkg.sv
+	@grep -q "HWCFG_REVISION = 4'd$(METAL_REVISION);" $(METAL_OUT)/rtl/bbrx_pkg.sv \
+	  || { echo "metal-revision: the revision was not set in the copy of the package"; exit 1; }
+	mkdir -p $(METAL_OUT)/synth && TAPS=$(TAPS) $(call synthesize,$(METAL_OUT)/synth,constraints/flow.sdc,$(METAL_RTL)) \
+	  || { tail -5 $(METAL_OUT)/synth/synth.log; false; }
+	METAL_REVISION=$(METAL_REVISION) METAL_OUT=$(METAL_OUT) $(call layout,flow/eco_metal.tcl,$(METAL_OUT)/metal.log) \
+	  || { tail -5 $(METAL_OUT)/metal.log; false; }
+	@cat $(METAL_OUT)/metal.rpt
+	$(call equivalence,$(METAL_OUT)/equivalence,$(METAL_OUT)/metal.functional.v,$(METAL_OUT)/synth/stages) \
+	  || { $(call equivalence_result,$(METAL_OUT)/equivalence,metal-revision $(METAL_REVISION)); false; }
+	@$(call equivalence_result,$(METAL_OUT)/equivalence,metal-revision $(METAL_REVISION))
+	$(subst $(METAL_OUT)/rtl/,$(ECO_SRC)/rtl/,$(call equivalence,$(METAL_OUT)/equivalence_old,$(METAL_OUT)/metal.functional.v,$(BUILD)/synth/stages)) \
+	  || true; $(call equivalence_result,$(METAL_OUT)/equivalence_old,metal-revision against revision $(HWCFG_REVISION))
+	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  sys.exit(0 if r["exit_code"] == 1 and r["comparison"]["differences_found"] > 0 else \
+	  "metal-revision: the proof against revision $(HWCFG_REVISION) did not find the change")' \
+	  $(METAL_OUT)/equivalence_old/report.json
+	@echo "metal-revision: revision $(METAL_REVISION) by metal alone proved, and told apart from revision $(HWCFG_REVISION)"
+
 # DRC WINDOWS OF THE ECO
 # The sign-off DRC deck checks a draw of the die's windows. This lists the windows that the ECO's
 # cells and its new and rerouted nets reach and fails unless the runs in DRC_RUNS (the sign-off

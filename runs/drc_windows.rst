@@ -611,7 +611,7 @@ windows there and the decoder's windows near the centre.
      - 25 of 25
      - 0 in every draw
    * - ``bbrx24_eco1``
-     - ``92bc521e...0e9f``, ``bc64f92e...345b``
+     - ``92bc521e...e30f``, ``bc64f92e...345b``
      - seeds 0, 1, 2, 3, 5, 7, 9 (10 seeds probed)
      - 229 of 384
      - 40 of 40

@@ -391,11 +391,56 @@ PARTIAL. The whole runs judge the same bounds on the final netlists, where
 they pass. The ECO's layout, its DRC draws and every other check of the ECO
 levels stay in ``make signoff``.
 
+A revision by metal alone
+------------------------
+
+``make metal-revision CONFIG=LEVEL`` (``METAL_REVISION=2`` by default) sets
+another revision on the ECO's final database by wires alone, as the
+specification's HWCFG paragraph says a later revision would be set.
+``flow/eco_metal.tcl`` moves each changed bit's net from one tie cell's
+output to the other's, routes only those nets again, and stops unless every
+cell stays as it was. The target then proves the result against a copy of
+the patched RTL with that revision. The proof uses the stages of that copy's
+own synthesis as hints. It also compares the result against the ECO's own
+RTL (revision 1), which must differ. Run in this repository's build on both
+ECO levels, revision 1 to 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bbrx_eco1``
+     - ``bbrx24_eco1``
+   * - nets moved to the other tie cell
+     - ``eco1_revision_0``, ``eco1_revision_1``
+     - the same
+   * - cells added, removed, moved, resized (fill and taps counted)
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - nets rerouted, of them outside the two
+     - 2, 0
+     - 2, 0
+   * - new router markers, wiring faults
+     - 0 (96 in the start database, the same check), 0
+     - 0 (96), 0
+   * - proof against the RTL with revision 2
+     - 670 of 670 compare points, 32 s
+     - 670 of 670 compare points, 40 s
+   * - proof against the RTL with revision 1
+     - NOT-EQUIVALENT, first at ``hrdata[8]``
+     - NOT-EQUIVALENT, first at ``hrdata[8]``
+
+The open tie cells therefore serve as the specification says. The metal
+database is a demonstration and is not signed off: no DRC draw, timing run
+or sign-off ran on it. The proof with the ECO's own stages as hints had not
+ended after 13 minutes and was stopped, and the target now synthesizes the
+changed RTL for its hints.
+
 What was not checked
 --------------------
 
-- The four tie cells with open outputs are in the layout and the netlist,
-  but no check exercises the metal change that would connect them.
+- The metal change that connects the open tie cells was run and proved
+  (above), but its database was not signed off.
 - The gate-level runs and the equivalence proof hold ``scan_en`` and
   ``test_mode`` at 0, as for the base levels.
 - The rtl check rests 560 and 607 compare points on random cycles, as the

@@ -137,8 +137,10 @@ Not checked, or checked only in part:
   estimates.
 - The DRC deck checks a draw of about a fifth of the windows per run. The
   windows that the draws never reached are listed in runs/drc_windows.
-- The tie cells with open outputs in the ECO levels wait for a metal change
-  that no check has exercised.
+- A metal-only change to revision 2 (`make metal-revision`) moved two nets
+  to the other tie cells with no cell added, removed or moved. It was proved
+  against the RTL with revision 2 on both ECO levels, but its database was
+  not signed off (runs/eco_1).
 - The operation and symbol port budgets count from the register clock pin
   nearest the mean clock arrival. The ECO's wires beside clock wires moved
   that mean by 0.004 ps and changed the pick, which moved those ports' slack
@@ -197,6 +199,8 @@ and the ECO on top; without it the target builds `bbrx`.
 - The register pin from which the port budgets count, with the worst setup path of
   each budgeted port and the clock nets' extracted capacitance: `make port-reference`
 - The ECO's layout picture with its cells marked: `make eco-picture CONFIG=bbrx_eco1`
+- Another revision set by metal alone on the ECO's database, proved against the
+  RTL with that revision (`METAL_REVISION`, 2 by default): `make metal-revision`
 - The DRC windows that the ECO's cells and nets reach, against a list of DRC runs
   (`DRC_RUNS`, each the `--out` of a `signoff run --only drc --seed N`): `make eco-windows`
 - Everything to GDS, the views, the whole sign-off and the project's own checks

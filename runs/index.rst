@@ -193,3 +193,21 @@ Runs
      - 0
      - 18 and 19 cells added, none removed or moved
      - eco_1
+   * - ECO levels' port budget reference and metal-only revision 2, working build
+     - timing and layout analyses, equivalence
+     - op_ready setup 221.44 to 212.20 (bbrx wlan, SS) from the changed reference register
+     -
+     -
+     -
+     - 0 new router markers
+     - 0 cells added, removed or moved; 2 nets rerouted
+     - eco_1
+   * - release 1.2, bbrx_eco1 and bbrx24_eco1, clean clone of e6ef28a
+     - base layouts, ECO stage, GDS, make signoff and release run of both (SIGNOFF PASS)
+     - bbrx_eco1: +42.7 wlan; bbrx24_eco1: +29.9 wlan (SS, extracted)
+     - 0
+     - bbrx_eco1 +6.6, bbrx24_eco1 +8.3 (FF)
+     - 0
+     - 0
+     - 18 and 19 cells added, none removed or moved
+     - release_1_2

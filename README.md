@@ -19,11 +19,12 @@ setting (`CONFIG`, whose settings file in `flow/` gives the correlator length
 |---|---|---|---|---|
 | `bbrx` (releases 1.0 and 1.1) | two of 16 taps | 32 | 223.56 x 149.04 um | `make ...` |
 | `bbrx24` (release 1.1) | two of 24 taps, as the specification asks | 48 | 230.904 x 153.9 um | `make ... CONFIG=bbrx24` |
-| `bbrx_eco1` (ECO 1 on `bbrx`) | two of 16 taps | 32 | as `bbrx` | `make ... CONFIG=bbrx_eco1` |
-| `bbrx24_eco1` (ECO 1 on `bbrx24`) | two of 24 taps | 48 | as `bbrx24` | `make ... CONFIG=bbrx24_eco1` |
+| `bbrx_eco1` (ECO 1 on `bbrx`, release 1.2) | two of 16 taps | 32 | as `bbrx` | `make ... CONFIG=bbrx_eco1` |
+| `bbrx24_eco1` (ECO 1 on `bbrx24`, release 1.2) | two of 24 taps | 48 | as `bbrx24` | `make ... CONFIG=bbrx24_eco1` |
 
-ECO 1 adds the read-only register HWCFG at 0x04C, which gives `TAPS` and the
-revision (1), so that the firmware can tell the two sizes apart. It was
+ECO 1, the change from release 1.1 to release 1.2, adds the read-only
+register HWCFG at 0x04C, which gives `TAPS` and the revision (1), so that
+the firmware can tell the two sizes apart. It was
 added to the routed layouts of release 1.1 as a functional ECO: 18 cells in
 `bbrx_eco1` and 19 in `bbrx24_eco1` (a read decoder, an OR or AND-OR gate in
 front of each `hrdata` port buffer that HWCFG sets, and a tie-high and
@@ -35,25 +36,31 @@ the build folder, so `rtl/` and `tb/` stay as released and `bbrx` and
 
 ![Routed layout of bbrx24: L-shaped outline with the north-east quarter cut out for the front end, vector banks in the centre, matched filter under the notch, slices to the west](doc/bbrx24_routed.png)
 
-**Status: release 1.1 is commit 3f3ff2f. It holds `bbrx`, as released in
-1.0, and `bbrx24`, and both are signed off.** From a clean clone with an
-empty build folder (runs/release_1_1), `make signoff` and then
-`signoff run ... --release` gave `SIGNOFF PASS` for both configurations in
-the modes `wlan`, `cellular` and `shift` at every corner, with every project
-check passing on the same databases and nothing open then (the `clk_core`
-low phase has since been listed as an open miss, below). `bbrx` rebuilt to the
-final DEF of release 1.0 (commit 16bd35f) byte for byte. The memories'
-timing and power views are typical only, so the figures that rest on them
-are estimates. What the runs left unchecked is listed in runs/release_1_1.
+**Status: release 1.2 is commit e6ef28a. It holds the ECO levels
+`bbrx_eco1` and `bbrx24_eco1`, and both are signed off.** From a clean clone
+with an empty build folder (runs/release_1_2), `make signoff` of each ECO
+level rebuilt its base layout, made the ECO and gave `SIGNOFF PASS` with the
+frozen check and every project check passing on the same database. Then
+`signoff run ... --release` gave `SIGNOFF PASS` for both, marked as a
+release with nothing left out, in the modes `wlan`, `cellular` and `shift`
+at every corner. Further DRC draws checked every window that the ECO
+reaches (runs/drc_windows). The base layouts in that clone were the final
+DEFs of release 1.1 byte for byte, and the ECO levels' layouts equal those of
+runs/eco_1.
 
-**ECO 1 is signed off on both ECO levels in this repository's build, and
-is not released yet.** `make signoff CONFIG=bbrx24_eco1` and `make signoff
-CONFIG=bbrx_eco1` gave `SIGNOFF PASS` with the frozen check and every
-project check passing on the same databases (runs/eco_1), and further DRC
-draws checked every window that the ECO reaches (runs/drc_windows). Release
-1.2, the same runs from a clean clone followed by the release runs of both
-ECO levels, has not been made. The `clk_core` low phase with the layout's
-delays (431 ps against 454.5 ps) is open in every level (`signoff/pending`).
+One miss stays open: the `clk_core` low phase with the layout's delays
+(431 ps at SS against 454.5 ps) in every level. It is listed in
+`signoff/pending` under a key of the project's own. The release runs
+printed nothing about that row and did not count it as open, since the
+sign-off command judges only its own checks. The memories' timing and
+power views are typical only, so the figures that rest on them are
+estimates. What the runs left unchecked is listed below and in
+runs/release_1_2.
+
+Release 1.1 (commit 3f3ff2f, runs/release_1_1) holds `bbrx`, as released in
+1.0, and `bbrx24`. Both were signed off from a clean clone in the same way,
+and the `clk_core` low phase was listed as an open miss after that
+release.
 
 **RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
 handshakes hold from any start state"). Since then `rtl/` has changed only
@@ -71,8 +78,9 @@ The `bbrx` and `bbrx24` figures come from `make signoff` on the clean clone
 of runs/release_1_1: the sign-off command's report, or the project's checks
 that ran on the same database. The `bbrx` figures equal those of release 1.0
 (runs/release_1_0). The ECO columns come from `make signoff` of each ECO
-level in this repository's build (runs/eco_1), not yet from a release
-clone. Timing is on extracted parasitics with 5% OCV, setup at SS and hold
+level on the clean clone of release 1.2 (runs/release_1_2). Its sign-off
+figures (all but the simulator's run time) and its path reports equal those
+of runs/eco_1, which gives the tables behind them. Timing is on extracted parasitics with 5% OCV, setup at SS and hold
 at FF unless stated.
 
 | Target (specification) | Limit | bbrx | bbrx24 | bbrx_eco1 | bbrx24_eco1 |
@@ -108,7 +116,7 @@ at FF unless stated.
 | SLVT share | 32% | 8.3%, no SLVT flop | 9.8%, no SLVT flop | 8.3%, no SLVT flop | 9.8%, no SLVT flop |
 | Static IR drop per rail, fed at the bumps | 2% | 1.65% VDD, 1.70% VSS (estimate) | 1.85% VDD, 1.60% VSS (estimate) | 1.70% on the worse rail (estimate) | 1.85% on the worse rail (estimate) |
 | Utilization over the L core | 53% | 52.5% final (50.9% placed) | 52.9% final (51.6% placed) | 52.5% final | 52.9% final |
-| Die area | 33,320 um2 (bbrx's outline) | 33,319.4 um2 | 35,536.1 um2 (outline of its own, no locked bound yet) | 33,319.4 um2 | 35,536.1 um2 |
+| Die area | 33,320 um2 (`bbrx`), 35,537 um2 (`bbrx24`, its release 1.1 outline) | 33,319.4 um2 | 35,536.1 um2 | 33,319.4 um2 | 35,536.1 um2 |
 | Size | about 50,000 cells | 55,127 synthesized (TAPS 16) | 58,617 synthesized (TAPS 24) | 55,125 synthesized from the patched RTL; the layout keeps the release's cells | 58,362 synthesized from the patched RTL; the layout keeps the release's cells |
 | Power on the workload, TT | none | 62.35 mW (estimate) | 63.60 mW (estimate) | 62.35 mW (estimate) | 63.60 mW (estimate) |
 | ECO: start cells removed, moved, resized; cells added; nets routed again | none removed or moved | — | — | 0, 0, 0; 14 by the frozen check (18 with the 4 open tie cells); 31 | 0, 0, 0; 15 (19); 33 |

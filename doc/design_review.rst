@@ -313,7 +313,9 @@ the architecture gets the same review.
        other check stay in ``make signoff``.
      - a timed ``make test`` on a clean clone: 17 steps passed in 31 min on a
        machine shared with a whole sign-off and three DRC draws, the three
-       groups side by side (an earlier clean-clone run took 19 min 24 s)
+       groups side by side (an earlier clean-clone run took 19 min 24 s), and
+       in 12 min 38 s on a clean clone of the release 1.2 records with an
+       empty ``HOME`` and no other run on the machine
    * - E5
      - The testbench counts 0x04C among its unused addresses and expects
        zero there in ``random_ops``, so the patched design fails the bench at

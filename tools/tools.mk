@@ -76,6 +76,12 @@ write_delays = laypnr -threads 4 -no_splash -exit -log $(2) $(1) > /dev/null
 simulate_delays = poppy sim -initreg random:1 --timescale 1ns/1ps --threads 4 -sdf $(6):$(4)=$(5) \
   -tchk_report $(7) -f $(1) $(addprefix --top ,$(2)) > $(3) 2>&1
 
+# $(call simulate_delays_fine,FILELIST,TOPS,LOG,SCOPE,SDF,VALUES,CHECKS): simulate_delays on a
+# 1 fs grid, forced on every module, since the kit's cell models declare 10 ps and the testbench
+# 1 ps. Timing checks are then reported in femtoseconds.
+simulate_delays_fine = poppy sim -initreg random:1 --timescale-override 1ns/1fs --threads 4 -sdf $(6):$(4)=$(5) \
+  -tchk_report $(7) -f $(1) $(addprefix --top ,$(2)) > $(3) 2>&1
+
 # $(call delays_annotated,LOG): the simulator's count of the SDF entries that it matched and applied.
 delays_annotated = grep -h "^\[sdf\]" $(1)
 

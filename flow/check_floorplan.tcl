@@ -32,6 +32,9 @@ set filter_share 0.95
 set chain_count 16
 set top_signal_layer 7
 
+# Spare groups are checked where the configuration places them (SPARE_AREA, um2 of core per group).
+set spare_area [expr {[info exists ::env(SPARE_AREA)] ? $::env(SPARE_AREA) : ""}]
+
 # OUTLINE
 # The die is an L: a 3:2 bounding box without its north-east quarter. The core keeps the same
 # margin from every edge, so the L core is the core box less the notch grown by that margin.
@@ -169,6 +172,9 @@ foreach inst $cells {
     continue
   }
   set owner [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+  if {$spare_area ne "" && [string match spare_* $owner]} {
+    continue
+  }
   set box [$inst getBBox]
   set quarter [expr {[$box xMin] >= $notch_x - $margin && [$box yMax] <= $notch_y - $margin}]
   if {$quarter} {
@@ -428,7 +434,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "chain $chain: $length flops on [dict keys $roots]"
 }
 dict for {name on} $scan_flops {
-  if {!$on} {
+  set spare [expr {$spare_area ne "" && [string match spare_* $name]}]
+  if {$spare && $on} {
+    miss "spare flop $name is on a chain"
+  } elseif {$spare} {
+    puts "off-chain: $name, a spare flop whose inputs stay tied until a metal change uses it"
+  } elseif {!$on} {
     miss "scan flop $name is on no chain"
   }
 }
@@ -448,6 +459,106 @@ if {$core_domain ne ""} {
   if {$spread > 1} {
     miss "core chains differ by $spread flops"
   }
+}
+
+# SPARE CELLS
+# One group for each square of SPARE_AREA um2 whose centre lies in the L core, numbered row by
+# row from the south-west, within half a square of that centre. Every cell is fixed, every
+# input but the flop's clock is on the group's tie cell, and the flop is clocked from the core
+# root.
+if {$spare_area ne ""} {
+  set spare_contents {TIELOx1 1 NAND2x1 3 NOR2x1 3 INVx1 3 BUFx2 1 AO21x1 1 OAI21x1 1 SDFHx1 1}
+  set pitch [expr {sqrt($spare_area) * $unit}]
+  set grid_columns [expr {max(1, round([$core dx] / $pitch))}]
+  set grid_rows [expr {max(1, round([$core dy] / $pitch))}]
+  set targets {}
+  for {set row 0} {$row < $grid_rows} {incr row} {
+    for {set column 0} {$column < $grid_columns} {incr column} {
+      set x [expr {[$core xMin] + ($column + 0.5) * [$core dx] / $grid_columns}]
+      set y [expr {[$core yMin] + ($row + 0.5) * [$core dy] / $grid_rows}]
+      if {$x < $notch_x - $margin || $y < $notch_y - $margin} {
+        lappend targets [list $x $y]
+      }
+    }
+  }
+
+  set members {}
+  foreach inst $cells {
+    if {[regexp {^(spare_[0-9]+)\.} [$inst getName] -> group]} {
+      dict lappend members $group $inst
+    }
+  }
+  set spare_area_total 0.0
+  set spare_count 0
+  set farthest 0.0
+  set index 0
+  foreach target $targets {
+    set group [format spare_%02d $index]
+    incr index
+    if {![dict exists $members $group]} {
+      miss "spare group $group is missing"
+      continue
+    }
+    set insts [dict get $members $group]
+    dict unset members $group
+    set found {}
+    set tie ""
+    set flop ""
+    foreach inst $insts {
+      set master [$inst getMaster]
+      set kind [regsub {_ASAP7_75t_(R|L|SL)$} [$master getName] {}]
+      dict incr found $kind
+      incr spare_count
+      set spare_area_total [expr {$spare_area_total + double([$master getWidth]) * [$master getHeight] / $unit / $unit}]
+      if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        miss "spare cell [$inst getName] is not fixed"
+      }
+      switch $kind {
+        TIELOx1 { set tie $inst }
+        SDFHx1 { set flop $inst }
+      }
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $spare_contents]} {
+      miss "spare group $group holds $found, not $spare_contents"
+    }
+    set zero [expr {$tie eq "" ? "NULL" : [[$tie findITerm L] getNet]}]
+    foreach inst $insts {
+      foreach pin [$inst getITerms] {
+        set pin_name [[$pin getMTerm] getName]
+        if {![$pin isInputSignal] || ($inst eq $flop && $pin_name eq "CLK")} {
+          continue
+        }
+        if {$zero eq "NULL" || [$pin getNet] ne $zero} {
+          miss "spare input [$inst getName]/$pin_name is not on the tie cell of $group"
+        }
+      }
+    }
+    if {$flop ne "" && [clock_root $flop] ne $core_domain} {
+      miss "spare flop [$flop getName] is clocked from [clock_root $flop], not $core_domain"
+    }
+
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    lassign $target x y
+    set dx [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 - $x}]
+    set dy [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 - $y}]
+    set distance [expr {hypot($dx, $dy) / $unit}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $pitch / $unit / 2} {
+      miss [format "spare group %s lies %.1f um from its grid point" $group $distance]
+    }
+  }
+  foreach group [dict keys $members] {
+    miss "spare group $group is not on the grid"
+  }
+  puts [format "spare cells: %d groups on a %d x %d grid, at most %.1f um from their points;\
+    %d of the %d cells and %.1f um2 of the cell area above" [llength $targets] $grid_columns $grid_rows \
+    $farthest $spare_count [llength $cells] $spare_area_total]
 }
 
 # ROUTING LAYERS

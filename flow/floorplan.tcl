@@ -255,9 +255,18 @@ proc place_behind {name port dx dy} {
 place_behind u_clkctl.u_switch.u_gate_wl.u_cell clk_wl 0 -1.5
 place_behind u_clkctl.u_switch.u_gate_cl.u_cell clk_cl 0 -1.5
 place_behind u_clkctl.u_switch.u_merge.u_cell clk_wl -0.5 -2.0
+if {[$block findInst u_clkctl.u_switch.u_merge.u_out] ne "NULL"} {
+  place_behind u_clkctl.u_switch.u_merge.u_out clk_wl -0.5 -2.0
+  place_behind u_clkctl.u_switch.u_merge.u_low clk_wl -0.5 -2.0
+}
 place_behind u_clkctl.u_switch.u_gate_scan.u_cell scan_clk -1.5 0
 place_behind u_clkctl.u_smp_mux.u_cell clk_smp 0 -1.5
 place_behind u_clkctl.u_hclk_mux.u_cell hclk 1.5 0
+
+# SPARE CELLS
+if {[info exists ::env(SPARE_AREA)] && $::env(SPARE_AREA) ne ""} {
+  source flow/spares.tcl
+}
 
 # SEEDS
 # Global placement starts from the regions of the plan, each unit's cells strewn over its own,

@@ -40,9 +40,14 @@ proc clock_root {inst} {
   }
 }
 
+# Spare flops stay off the chains: their inputs are tied until a metal change uses them.
+set spares [expr {[info exists ::env(SPARE_AREA)] && $::env(SPARE_AREA) ne ""}]
 set domains {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {$spares && [string match spare_* [$inst getName]]} {
+      continue
+    }
     dict lappend domains [clock_root $inst] $inst
   }
 }

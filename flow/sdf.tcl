@@ -19,15 +19,25 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
 
 # SDF
+# Two decimals of a picosecond, or SDF_DIGITS for a run on a grid finer than 1 ps.
 set sdf $::env(SDF_FILE)
-write_sdf -divider . -digits 2 -no_timestamp -compute_unused_arcs $sdf
+set digits 2
+if {[info exists ::env(SDF_DIGITS)]} {
+  set digits $::env(SDF_DIGITS)
+}
+write_sdf -divider . -digits $digits -no_timestamp -compute_unused_arcs $sdf
 
 # SWITCH CELLS IN THE FILE
+# A two-stage merge also has its second gate checked.
 set file [open $sdf]
 set text [read $file]
 close $file
-foreach cell {u_gate_wl u_gate_cl u_merge} {
-  set name [string map {. \\.} u_clkctl.u_switch.$cell.u_cell]
+set cells {u_gate_wl u_gate_wl.u_cell u_gate_cl u_gate_cl.u_cell u_merge u_merge.u_cell}
+if {[string first {(INSTANCE u_clkctl\.u_switch\.u_merge\.u_out)} $text] >= 0} {
+  lappend cells u_merge.u_out u_merge.u_out
+}
+foreach {cell instance} $cells {
+  set name [string map {. \\.} u_clkctl.u_switch.$instance]
   set start [string first "(INSTANCE $name)" $text]
   set end [string first "(CELL" $text [expr {$start + 1}]]
   set paths [regexp -all {IOPATH} [string range $text $start $end]]

@@ -1,14 +1,17 @@
 `timescale 1ns/1ps
 module bbrx_switch_probe;
 
-  localparam real MIN_PHASE_PS = 454.5;
   localparam int POINTS = 3;
   localparam int CLASSES = 4;
 
   // CLOCK PINS OF THE NETLIST
   wire gate_wl = bbrx_tb.dut.\u_clkctl.u_switch.u_gate_wl.u_cell .GCLK;
   wire gate_cl = bbrx_tb.dut.\u_clkctl.u_switch.u_gate_cl.u_cell .GCLK;
+`ifdef BBRX_MERGE_OUT
+  wire merge = bbrx_tb.dut.\u_clkctl.u_switch.u_merge.u_out .Y;
+`else
   wire merge = bbrx_tb.dut.\u_clkctl.u_switch.u_merge.u_cell .Y;
+`endif
   wire op_clock = bbrx_tb.dut.\u_opif.op_ready_q$_DFF_P_ .CLK;
   wire symbol_clock = bbrx_tb.dut.\u_symout.sym_valid_q$_DFF_P_ .CLK;
 
@@ -33,6 +36,26 @@ module bbrx_switch_probe;
     @(posedge bbrx_tb.op_ready);
     started = 1;
   end
+
+  // LIMIT AND TIME GRID
+  // A run on a grid finer than 1 ps sets both, and the figures are then printed to that grid.
+  real min_phase_ps = 454.5;
+  real grid_ps = 1.0;
+  int ps_digits = 1;
+  int ns_digits = 3;
+
+  initial begin
+    void'($value$plusargs("phase_limit_ps=%f", min_phase_ps));
+    if ($value$plusargs("grid_ps=%f", grid_ps)) begin
+      automatic int digits = $rtoi(0.5 - $log10(grid_ps));
+      if (digits > 1) ps_digits = digits;
+      if (digits > 0) ns_digits = digits + 3;
+    end
+  end
+
+  function automatic string figure(real value, int width, int digits);
+    return $sformatf($sformatf("%%%0d.%0df", width, digits), value);
+  endfunction
 
   function automatic void fail(string text);
     errors++;
@@ -175,7 +198,7 @@ module bbrx_switch_probe;
 
   // RESULTS
   // No phase inside a switch may be shorter than the same pin's phases on the running clocks,
-  // less the 1 ps grid. The merge gate and the tree fall slower than they rise, so every low
+  // less the grid. The merge gate and the tree fall slower than they rise, so every low
   // phase of a running clock is already shorter than half the clk_wl period at these pins.
   // That narrowing is printed against the half period, and the pulse width check of the timing
   // reports judges it against the cells' minimum.
@@ -189,22 +212,24 @@ module bbrx_switch_probe;
     $display("DELAYS %s%s%7s %8s %8s", padded("point", 13), padded("phases", 10), "count", "high ps", "low ps");
     foreach (shortest[p, c]) begin
       if (phases[p][c] == 0) continue;
-      $display("DELAYS %s%s%7d %8.1f %8.1f", padded(point_name[p], 13), padded(class_name[c], 10), phases[p][c],
-               shortest[p][c][1], shortest[p][c][0]);
+      $display("DELAYS %s%s%7d %s %s", padded(point_name[p], 13), padded(class_name[c], 10), phases[p][c],
+               figure(shortest[p][c][1], 8, ps_digits), figure(shortest[p][c][0], 8, ps_digits));
       for (int level = 0; level < 2; level++) begin
         automatic real steady = shortest[p][STEADY_WL][level] < shortest[p][STEADY_CL][level]
                       ? shortest[p][STEADY_WL][level] : shortest[p][STEADY_CL][level];
-        if (shortest[p][c][level] < MIN_PHASE_PS)
-          $display("DELAYS %s %s: %s phase of %0.1f ps, %0.1f ps under half the clk_wl period", point_name[p],
-                   class_name[c], level ? "high" : "low", shortest[p][c][level], MIN_PHASE_PS - shortest[p][c][level]);
-        if (c >= WL_TO_CL && shortest[p][c][level] < steady - 1.0)
-          failures.push_back($sformatf("%s %s: %s phase of %0.1f ps, shorter than the running clocks' %0.1f ps",
-                                       point_name[p], class_name[c], level ? "high" : "low", shortest[p][c][level],
-                                       steady));
+        if (shortest[p][c][level] < min_phase_ps)
+          $display("DELAYS %s %s: %s phase of %s ps, %s ps under half the clk_wl period", point_name[p],
+                   class_name[c], level ? "high" : "low", figure(shortest[p][c][level], 0, ps_digits),
+                   figure(min_phase_ps - shortest[p][c][level], 0, ps_digits));
+        if (c >= WL_TO_CL && shortest[p][c][level] < steady - grid_ps)
+          failures.push_back($sformatf("%s %s: %s phase of %s ps, shorter than the running clocks' %s ps",
+                                       point_name[p], class_name[c], level ? "high" : "low",
+                                       figure(shortest[p][c][level], 0, ps_digits), figure(steady, 0, ps_digits)));
       end
     end
-    $display("DELAYS insertion from the clk_wl pin: merge %0.1f ps, op_ready_q %0.1f ps, sym_valid_q %0.1f ps",
-             insertion[0], insertion[1], insertion[2]);
+    $display("DELAYS insertion from the clk_wl pin: merge %s ps, op_ready_q %s ps, sym_valid_q %s ps",
+             figure(insertion[0], 0, ps_digits), figure(insertion[1], 0, ps_digits),
+             figure(insertion[2], 0, ps_digits));
     foreach (unknown[p])
       if (unknown[p] > 0) failures.push_back($sformatf("%s: %0d unknown levels", point_name[p], unknown[p]));
     for (int source = 0; source < 2; source++) begin
@@ -212,8 +237,8 @@ module bbrx_switch_probe;
       if (switches_seen[source] == 0)
         failures.push_back($sformatf("%s: no switch edge seen", name));
       else
-        $display("DELAYS %s: %0d switch, merge idle for %0.3f ns between the last old edge and the first new one",
-                 name, switches_seen[source], gap_ns[source]);
+        $display("DELAYS %s: %0d switch, merge idle for %s ns between the last old edge and the first new one",
+                 name, switches_seen[source], figure(gap_ns[source], 0, ns_digits));
     end
     foreach (failures[k]) $display("DELAYS ERROR %s", failures[k]);
     $display("DELAYS %s with %0d errors", (errors + failures.size()) ? "FAIL" : "PASS", errors + failures.size());

@@ -31,6 +31,21 @@ set late [dict get {slow 1 typical 1 fast 0} $corner]
 set merge u_clkctl.u_switch.u_merge.u_cell
 set branches {clk_wl A clk_cl B}
 
+# TWO-STAGE MERGE
+# Where the gated clocks meet in u_cell and a second stage u_out drives the root, both clocks
+# enter u_out on the input that u_cell drives, and the clock path walks back through u_cell to
+# each clock's own gate.
+set second u_clkctl.u_switch.u_merge.u_out
+if {[llength [get_cells -quiet $second]]} {
+  set stage_inputs [get_pins -of_objects [get_nets -of_objects [get_pins $merge/Y]] -filter "direction == input"]
+  if {[llength $stage_inputs] != 1 || [get_full_name [get_cells -of_objects $stage_inputs]] ne $second} {
+    error "clock edges: $merge/Y does not drive one input of $second alone"
+  }
+  set stage_input [get_property $stage_inputs lib_pin_name]
+  set merge $second
+  set branches [list clk_wl $stage_input clk_cl $stage_input]
+}
+
 # EDGE ARRIVALS
 # {rise fall}: when a rising and a falling edge reach the pin, each counted from the source edge
 # that causes it, in ps.
@@ -92,6 +107,17 @@ proc clock_path {clock pin stop} {
   }
 }
 
+# Whether a cell's arc from the input to the output turns each edge over, as an inverter or a NOR
+# does.
+proc inverting {input output} {
+  set senses [lsort -unique [lmap edge [get_timing_edges -from $input -to $output] { get_property $edge sense }]]
+  switch $senses {
+    positive_unate { return 0 }
+    negative_unate { return 1 }
+  }
+  error "clock edges: [get_full_name $input] to [get_full_name $output] is $senses"
+}
+
 # One row for each cell: the wire into its input and the cell itself, for the edge at its
 # output, and a last row for the wire into the end pin where there is one.
 proc table {clock stages end} {
@@ -108,7 +134,7 @@ proc table {clock stages end} {
     } else {
       set at_input [edges $clock $input]
       set cell [get_cells -of_objects $input]
-      set inverting [get_property [get_lib_cells -of_objects $cell] is_inverter]
+      set inverting [inverting $input $output]
       set wire [lmap a $at_input b $previous { expr {$a - $b} }]
       set delay [lmap a $at_output b [expr {$inverting ? [lreverse $at_input] : $at_input}] { expr {$a - $b} }]
       if {$inverting} {
@@ -239,5 +265,22 @@ foreach {clock input} $branches {
     $name $clock $merge_low [lindex $sorted 0 0] [lindex $sorted end 0] [llength $sorted] [lindex $sorted 0 1]]
   puts $report $summary
   puts $summary
+}
+
+# FINE FIGURES
+# The edge match is judged to 0.01 ps, against the source's exact half period rather than the
+# rounded periods of the clocks above.
+set exact_half [dict create clk_wl [expr {1e6 / 1100 / 2.0}] clk_cl [expr {1e6 / 768 / 2.0}]]
+puts $report ""
+foreach {clock input} $branches {
+  set half [dict get $exact_half $clock]
+  lassign [dict get $merge_edges $clock] rise fall
+  set lowest [lindex [lsort -real -index 0 [dict get $lows $clock]] 0]
+  set lowest_exact [expr {[lindex $lowest 0] - [get_property [get_clocks $clock] period] / 2.0 + $half}]
+  set fine [format "%s: %s at 0.01 ps, merge gate output rise %.2f ps, fall %.2f ps, f - r %.2f ps, high %.2f ps,\
+    low %.2f ps of %.3f ps, lowest port register low %.2f ps" $name $clock $rise $fall [expr {$fall - $rise}] \
+    [expr {$half + $fall - $rise}] [expr {$half - $fall + $rise}] $half $lowest_exact]
+  puts $report $fine
+  puts $fine
 }
 close $report

@@ -12,21 +12,31 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # description and the sign-off configuration.
 CONFIG ?= bbrx
 CONFIG_FILE := flow/$(CONFIG).mk
+
+# Settings that only some configurations give, empty for the others whatever the shell holds.
+CLOCK_MERGE :=
+CLOCK_ROOT_BUFFER :=
+CLOCK_LEAF_FLAVOR :=
+CLOCK_PORT_LEAF :=
+SPARE_AREA :=
+PORT_LATENCY :=
 ifeq ($(wildcard $(CONFIG_FILE)),)
 $(error no settings file $(CONFIG_FILE) for CONFIG=$(CONFIG))
 endif
 include $(CONFIG_FILE)
 export BUILD PLATFORM_DIR TAPS DIE_WIDTH DIE_HEIGHT POWER_TOML
+export CLOCK_MERGE CLOCK_ROOT_BUFFER CLOCK_LEAF_FLAVOR CLOCK_PORT_LEAF SPARE_AREA PORT_LATENCY
 
 RTL_FILES := rtl/bbrx_pkg.sv $(filter-out rtl/bbrx_pkg.sv,$(sort $(wildcard rtl/*.sv) $(ECO_ADDED)))
 BENCH_LIST := tb/bbrx_tb.f
 MODELS := sim
 
-# ECO SOURCES
-# An ECO configuration builds from the released RTL and testbench with the patches of eco/
-# applied to a copy in its build folder, so that rtl/ and tb/ stay as released and the base
-# configuration still rebuilds its released layout.
-ifdef ECO
+# PATCHED SOURCES
+# An ECO configuration, and a revision of the base layers, builds from the released RTL and
+# testbench with the patches of eco/ applied to a copy in its build folder, so that rtl/ and tb/
+# stay as released and the released configurations still rebuild their layouts. HWCFG_REVISION
+# sets the revision that HWCFG reads in the copy of the package and of the testbench.
+ifdef ECO_PATCHES
 ECO_SRC := build/$(CONFIG)/src
 SOURCES := eco-sources
 RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -60,11 +70,17 @@ layout_stage = $(call stage,$(1),$(2) flow/$(3).tcl $(SETUP),$(call layout,flow/
 # in the file list too, whose paths move into the copy.
 .PHONY: eco-sources
 eco-sources:
-	@test -n "$(ECO)" || { echo "eco-sources: $(CONFIG) is not an ECO configuration"; exit 1; }
+	@test -n "$(ECO_PATCHES)" || { echo "eco-sources: $(CONFIG) has no patched sources"; exit 1; }
 	@rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new && cp -r rtl tb sim $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
 	  patch -s -p1 -d $(ECO_SRC).new < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	done
+	@sed -i -E "s/(localparam logic \[3:0\] HWCFG_REVISION = )4'd1;/\14'd$(HWCFG_REVISION);/" $(ECO_SRC).new/rtl/bbrx_pkg.sv
+	@sed -i -E "s/(localparam bit \[31:0\] HWCFG_VALUE = \{20'h0, )4'd1,(.*)revision 1 in/\14'd$(HWCFG_REVISION),\2revision $(HWCFG_REVISION) in/" \
+	  $(ECO_SRC).new/tb/bbrx_model.sv
+	@grep -q "HWCFG_REVISION = 4'd$(HWCFG_REVISION);" $(ECO_SRC).new/rtl/bbrx_pkg.sv \
+	  && grep -q "HWCFG_VALUE = {20'h0, 4'd$(HWCFG_REVISION)," $(ECO_SRC).new/tb/bbrx_model.sv \
+	  || { echo "eco-sources: revision $(HWCFG_REVISION) was not set in the package and the testbench"; exit 1; }
 	@sed -i -E 's#^(rtl|tb|sim)/#$(ECO_SRC)/\1/#' $(ECO_SRC).new/tb/bbrx_tb.f
 	@if [ -d $(ECO_SRC) ] && diff -r -q $(ECO_SRC) $(ECO_SRC).new > /dev/null; then \
 	  rm -rf $(ECO_SRC).new; \
@@ -84,7 +100,7 @@ synth: $(SOURCES)
 	@grep -h "^cells\|^registers\|^area" $(BUILD)/synth/synth_results.txt
 
 floorplan: synth
-	$(call layout_stage,1_floorplan,$(BUILD)/synth/synth.v,floorplan)
+	$(call layout_stage,1_floorplan,$(BUILD)/synth/synth.v $(if $(SPARE_AREA),flow/spares.tcl),floorplan)
 	$(call layout_stage,2_power,$(BUILD)/1_floorplan.odb,power)
 	$(call layout_stage,3_scan,$(BUILD)/2_power.odb,scan_swap)
 
@@ -371,6 +387,8 @@ SWITCH_DB := $(BUILD)/11_final.odb
 SWITCH_NETLIST ?= $(VIEWS)/bbrx.v
 SWITCH_BENCH = $(firstword $(RTL)) $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN)"))["bench"]["files"])')
 SWITCH_ZERO_DELAY := on a clock edge of source -1\|sym_valid rose inside a switch gap
+# A two-stage merge is probed at its second gate.
+SWITCH_MERGE_DEFINE = $(if $(findstring u_out,$(CLOCK_MERGE)),+define+BBRX_MERGE_OUT)
 
 .PHONY: switch-delays switch-fault
 
@@ -383,7 +401,8 @@ switch-delays: $(SOURCES)
 	@grep -h "^sdf" $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_OUT)/sdf_$(corner).log)
 	@rm -rf $(SWITCH_OUT)/cells && tclsh tests/switch/cells.tcl $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_OUT)/cells
 	@{ echo $(SWITCH_NETLIST); ls $(SWITCH_OUT)/cells/*.v; echo sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv; \
-	  printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(SWITCH_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch +period_ns=0.909; } \
+	  printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(SWITCH_MERGE_DEFINE) $(SWITCH_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch \
+	    +period_ns=0.909; } \
 	  > $(SWITCH_OUT)/files.f
 	@mkdir -p $(SWITCH_RUN)
 	@failed=0; \
@@ -427,6 +446,70 @@ switch-delays: $(SOURCES)
 switch-fault:
 	tclsh tests/cases/delay_enable.tcl $(SWITCH_OUT)/bbrx_slow.sdf $(SWITCH_OUT)/fault/bbrx_slow.sdf
 
+# SWITCH WITH LAYOUT DELAYS ON A 1 FS GRID
+# The switch run of switch-delays again on a 1 fs grid, with delays written to 0.001 ps and a
+# copy of the testbench that runs clk_wl at exactly 909.091 ps (454.546 ps high, 454.545 ps low).
+# The shortest phases at the merge gate are printed against half the clk_wl period but do not
+# fail the run. The rest is judged as in switch-delays, whose shared checks and register timing
+# are not repeated here.
+SWITCH_FINE_OUT ?= $(SWITCH_OUT)-fine
+SWITCH_FINE_PERIOD := 0.909091
+SWITCH_FINE_LIMIT := 454.545
+# Power-on ends at 100 ns, counted in the check report's femtoseconds.
+SWITCH_FINE_POWER_ON := 100000000
+SWITCH_FINE_BENCH = $(patsubst %/bbrx_tb.sv,$(SWITCH_FINE_OUT)/bbrx_tb.sv,$(SWITCH_BENCH))
+
+.PHONY: switch-fine
+
+switch-fine: BUILD = $(SWITCH_FINE_OUT)
+switch-fine: $(SOURCES)
+	$(call stage,switch_fine_sdf,$(SWITCH_DB) $(VIEWS)/bbrx.spef flow/sdf.tcl flow/setup.tcl flow/cells.tcl, \
+	  $(foreach corner,$(SWITCH_CORNERS),CORNER=$(corner) DATABASE=$(SWITCH_DB) SPEF=$(VIEWS)/bbrx.spef SDF_DIGITS=3 \
+	    SDF_FILE=$(SWITCH_FINE_OUT)/bbrx_$(corner).sdf \
+	    $(call write_delays,flow/sdf.tcl,$(SWITCH_FINE_OUT)/sdf_$(corner).log) &&) true)
+	@grep -h "^sdf" $(foreach corner,$(SWITCH_CORNERS),$(SWITCH_FINE_OUT)/sdf_$(corner).log)
+	@rm -rf $(SWITCH_FINE_OUT)/cells && tclsh tests/switch/cells.tcl $(PLATFORM_DIR)/verilog/stdcell $(SWITCH_FINE_OUT)/cells
+	@tclsh tests/switch/exact_source.tcl $(filter %/bbrx_tb.sv,$(SWITCH_BENCH)) $(SWITCH_FINE_OUT)/bbrx_tb.sv
+	@{ echo $(SWITCH_NETLIST); ls $(SWITCH_FINE_OUT)/cells/*.v; echo sim/fakeram7_256x32.sv sim/fakeregfile_64x64.sv; \
+	  printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(SWITCH_MERGE_DEFINE) $(SWITCH_FINE_BENCH) tests/switch/bbrx_switch_probe.sv +test=switch \
+	    +period_ns=$(SWITCH_FINE_PERIOD) +grid_ps=0.001 +phase_limit_ps=$(SWITCH_FINE_LIMIT); } \
+	  > $(SWITCH_FINE_OUT)/files.f
+	@failed=0; \
+	for corner in $(SWITCH_CORNERS); do \
+	  values=$$([ $$corner = fast ] && echo min || echo max); \
+	  log=$(SWITCH_FINE_OUT)/switch_$$corner.log; \
+	  checks=$(SWITCH_FINE_OUT)/checks_$$corner.txt; \
+	  sdf=$(SWITCH_FINE_OUT)/bbrx_$$corner.sdf; \
+	  echo "switch at $$corner with $$sdf on a 1 fs grid"; \
+	  start=$$(date +%s); \
+	  $(call simulate_delays_fine,$(SWITCH_FINE_OUT)/files.f,bbrx_tb bbrx_switch_probe,$$log,bbrx_tb.dut,$$sdf,$$values,$$checks) \
+	    || failed=1; \
+	  echo "switch at $$corner, $$values delays, $$(( $$(date +%s) - start )) s"; \
+	  $(call delays_annotated,$$log) || failed=1; \
+	  grep -h "^FIGURE switch_.*_ns \|^FIGURE switch_symbol_\|^checks \|^DELAYS" $$log || failed=1; \
+	  left=$$(grep " ERROR " $$log | grep -v "DELAYS ERROR" | grep -c "$(SWITCH_ZERO_DELAY)" || true); \
+	  counted=$$(grep " ERROR " $$log | grep -v "DELAYS ERROR" | grep -vc "$(SWITCH_ZERO_DELAY)" || true); \
+	  late=$$($(call delays_missed,$$checks,$(SWITCH_FINE_POWER_ON),stage1)); \
+	  echo "switch at $$corner: $$counted testbench errors, $$left left to the probe, $$late timing checks missed after power-on"; \
+	  grep -q "^DELAYS PASS" $$log && grep -q "^checks .* end at" $$log && [ $$counted -eq 0 ] && [ $$late -eq 0 ] \
+	    || failed=1; \
+	  awk -v corner=$$corner -v limit=$(SWITCH_FINE_LIMIT) ' \
+	    $$1 == "DELAYS" && $$2 == "merge" && NF == 6 { \
+	      if (!rows++ || $$5 + 0 < high) high = $$5 + 0; \
+	      if (rows == 1 || $$6 + 0 < low) low = $$6 + 0; \
+	    } \
+	    END { \
+	      if (!rows) { print "switch at " corner ": no phases of the merge gate in the log"; exit 1 } \
+	      printf "FIGURE switch_fine_%s_merge_min_high_ps %.3f\n", corner, high; \
+	      printf "FIGURE switch_fine_%s_merge_min_low_ps %.3f\n", corner, low; \
+	      short = high < low ? high : low; \
+	      verdict = short < limit ? sprintf("MISS by %.3f ps", limit - short) : "PASS"; \
+	      printf "switch at %s: merge phases of %.3f ps high and %.3f ps low against %.3f ps: %s\n", \
+	        corner, high, low, limit, verdict; \
+	    }' $$log || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
 # CLOCK TREE
 # Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
 # registers, in both functional modes, one corner a session. CLOCK_PARASITICS is placement,
@@ -450,8 +533,9 @@ clock-check:
 	done; \
 	[ $$failed -eq 0 ]
 
-# A copy of CHECK_DB with a delay cell before one port register (FAULT=register) or in the WLAN
-# branch ahead of the merge gate (FAULT=branch), in $(BUILD)/fault_clock_KIND.odb.
+# A copy of CHECK_DB with a delay cell before one port register (FAULT=register), in the WLAN
+# branch ahead of the merge gate (FAULT=branch) or before the root buffer (FAULT=root), in
+# $(BUILD)/fault_clock_KIND.odb.
 clock-fault:
 	FAULT=$(FAULT) GOOD_DB=$(CHECK_DB) BAD_DB=$(BUILD)/fault_clock_$(FAULT).odb \
 	  $(call check_database,tests/cases/delay_clock.tcl)
@@ -584,7 +668,8 @@ bench: $(SOURCES)
 # for an ECO configuration, its patched sources, written by designs/derive.py; the check fails if
 # a committed file differs from what the script writes.
 DERIVED := bbrx24:24 bbrx_eco1:16:build/bbrx_eco1/src:rtl/bbrx_revision_bit.sv \
-  bbrx24_eco1:24:build/bbrx24_eco1/src:rtl/bbrx_revision_bit.sv
+  bbrx24_eco1:24:build/bbrx24_eco1/src:rtl/bbrx_revision_bit.sv \
+  bbrx24_rev2:24:build/bbrx24_rev2/src:rtl/bbrx_revision_bit.sv
 .PHONY: designs designs-check
 designs:
 	@for entry in $(DERIVED); do \
@@ -608,13 +693,16 @@ designs-check:
 # bbrx gets every step. bbrx24 gets its lock, design description and bench, and its flow through
 # global placement with the early sign-off, the floorplan check and the equivalence proof. The
 # ECO levels get their lock, design description and bench on the patched sources, and the early
-# sign-off on the resynthesized patched netlist. The mutants, coverage and four-state runs of
-# the other configurations, and the ECO's layout, are left to their make signoff. The three
+# sign-off on the resynthesized patched netlist. Revision 2 of bbrx24 gets the steps of bbrx24
+# on its own sources and floorplan. The mutants, coverage and four-state runs of the other
+# configurations, and the layouts past global placement, are left to their make signoff. The
 # groups run side by side to keep the test near 20 minutes; each writes its own log.
-TEST_GROUPS := base derivative eco
+TEST_GROUPS := base derivative eco revision
 TEST_STEPS_base := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check
 TEST_STEPS_derivative := bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
 TEST_STEPS_eco := bench:bbrx_eco1 early:bbrx_eco1 bench:bbrx24_eco1 early:bbrx24_eco1
+TEST_STEPS_revision := bench:bbrx24_rev2 ci-flow:bbrx24_rev2 equivalence:bbrx24_rev2 early:bbrx24_rev2 \
+  check-floorplan:bbrx24_rev2
 TEST_OUT := build/test
 .PHONY: test $(addprefix test-,$(TEST_GROUPS))
 test:
@@ -650,8 +738,10 @@ $(addprefix test-,$(TEST_GROUPS)): test-%:
 # equivalence from the RTL through the stitched netlist to the final one. The scan shift runs on
 # the stitched netlist and again on the final one, with the hold buffers that repair put into
 # the chains.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A configuration adds its own last steps in
+# SIGNOFF_EXTRA.
 SIGNOFF_FLAGS ?=
+SIGNOFF_EXTRA ?=
 .PHONY: signoff
 ifndef ECO
 signoff: gds power-sources routed-picture views equivalence
@@ -666,6 +756,7 @@ signoff: gds power-sources routed-picture views equivalence
 	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/11_final.def
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory bench-runs
+	$(foreach target,$(SIGNOFF_EXTRA),$(MAKE) --no-print-directory $(target) &&) true
 else
 
 # An ECO configuration proves the patched RTL against its final netlist in one step, and its

@@ -12,6 +12,9 @@ set mode_match_limit 25.0
 set modes {wlan cellular}
 set sources {wlan clk_wl cellular clk_cl}
 set root_pin u_clkctl.u_switch.u_merge.u_cell/Y
+if {[info exists ::env(CLOCK_MERGE)] && [string match *u_out* $::env(CLOCK_MERGE)]} {
+  set root_pin u_clkctl.u_switch.u_merge.u_out/Y
+}
 
 set failures {}
 proc miss {text} {
@@ -181,7 +184,16 @@ foreach mode $modes {
 }
 puts [format "mode match: worst %.1f ps (limit %.0f) at %s" $worst_match $mode_match_limit $worst_register]
 
-# The neighbours time the core ports against this mean latency, without derates.
+# The neighbours time the core ports against this mean latency, without derates. A configuration
+# that must keep another's published latency gives it by corner (PORT_LATENCY).
+set published {}
+if {[info exists ::env(PORT_LATENCY)] && $::env(PORT_LATENCY) ne ""} {
+  set published $::env(PORT_LATENCY)
+  if {![dict exists $published $corner]} {
+    error "clock check: PORT_LATENCY gives no latency at $corner"
+  }
+}
+set latency_limit 10.0
 foreach mode $modes {
   set total 0.0
   set count 0
@@ -191,8 +203,21 @@ foreach mode $modes {
       incr count
     }
   }
-  if {$count} {
-    puts [format "port registers, %s: mean latency %.1f ps over %d" $mode [expr {$total / $count}] $count]
+  if {!$count} {
+    miss "$mode: no port register has a latency"
+    continue
+  }
+  set mean [expr {$total / $count}]
+  if {![dict exists $published $corner]} {
+    puts [format "port registers, %s: mean latency %.1f ps over %d" $mode $mean $count]
+    continue
+  }
+  set target [dict get $published $corner]
+  puts [format "port registers, %s: mean latency %.1f ps over %d, %+.1f ps from the published %.1f ps (limit %.0f)" \
+    $mode $mean $count [expr {$mean - $target}] $target $latency_limit]
+  if {abs($mean - $target) > $latency_limit} {
+    miss [format "%s: mean port-register latency %.1f ps, %.1f ps from the published %.1f ps" \
+      $mode $mean [expr {abs($mean - $target)}] $target]
   }
 }
 

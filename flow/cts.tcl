@@ -17,24 +17,55 @@ foreach region [$block getRegions] {
 }
 
 # SWITCH
-# SLVT gates and merge, so that either synthesizer pin reaches the root through one gate after
-# its ICG. Both branches use the same cells.
+# SLVT gates and merge, so that either synthesizer pin reaches the root through the merge after
+# its ICG. Both branches use the same cells. A configuration may set the merge's stages and the
+# root buffer (CLOCK_MERGE, CLOCK_ROOT_BUFFER).
 set switch u_clkctl.u_switch
-foreach {name master} [list \
+set merge_masters {u_cell OR3x4_ASAP7_75t_SL}
+if {[info exists ::env(CLOCK_MERGE)] && $::env(CLOCK_MERGE) ne ""} {
+  set merge_masters $::env(CLOCK_MERGE)
+}
+set root_buffer BUFx16f_ASAP7_75t_SL
+if {[info exists ::env(CLOCK_ROOT_BUFFER)] && $::env(CLOCK_ROOT_BUFFER) ne ""} {
+  set root_buffer $::env(CLOCK_ROOT_BUFFER)
+}
+set merge_cells {}
+foreach {name master} $merge_masters {
+  lappend merge_cells $switch.u_merge.$name
+}
+foreach {name master} [concat [list \
   $switch.u_gate_wl.u_cell ICGx2_ASAP7_75t_SL \
-  $switch.u_gate_cl.u_cell ICGx2_ASAP7_75t_SL \
-  $switch.u_merge.u_cell OR3x4_ASAP7_75t_SL] {
-  [$block findInst $name] swapMaster [$db findMaster $master]
+  $switch.u_gate_cl.u_cell ICGx2_ASAP7_75t_SL] \
+  [concat {*}[lmap {name master} $merge_masters { list $switch.u_merge.$name $master }]]] {
+  set inst [$block findInst $name]
+  set cell [$db findMaster $master]
+  if {$inst eq "NULL" || $cell eq "NULL"} {
+    error "cts: no instance $name or master $master"
+  }
+  $inst swapMaster $cell
 }
 
 # The root buffer stands beside the merge, so the merge drives a few microns of wire and the
-# trunk starts at the corner.
-set merge [$block findInst $switch.u_merge.u_cell]
+# trunk starts at the corner. A two-stage merge drives the root from its second stage (u_out).
+set merge [$block findInst $switch.u_merge.u_out]
+if {$merge eq "NULL"} {
+  set merge [$block findInst $switch.u_merge.u_cell]
+}
 lassign [$merge getLocation] x y
 set root_net [[$merge findITerm Y] getNet]
-insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [$root_net getName] \
+insert_buffer -buffer_cell [lindex $root_buffer 0] -net [$root_net getName] \
   -location [list [expr {double($x) / $unit - 3.0}] [expr {double($y) / $unit}]] \
   -buffer_name clock_root -net_name clock_root
+
+# A small root that keeps the merge's load light can drive a larger one beside it, which then
+# drives the tree on the root net.
+set offset 3.0
+foreach master [lrange $root_buffer 1 end] {
+  set offset [expr {$offset + 2.0}]
+  insert_buffer -buffer_cell $master -net [$root_net getName] \
+    -location [list [expr {double($x) / $unit - $offset}] [expr {double($y) / $unit}]] \
+    -buffer_name clock_root -net_name clock_root
+}
 
 # Each synthesizer pin drives its ICG and one buffer for the branch's own flops, so the pin
 # net stays short and both branches carry the same load.
@@ -52,7 +83,7 @@ foreach {port gate} [list clk_wl $switch.u_gate_wl.u_cell clk_cl $switch.u_gate_
 }
 detailed_placement
 
-set hand_made [list $switch.u_gate_wl.u_cell $switch.u_gate_cl.u_cell $switch.u_merge.u_cell]
+set hand_made [concat [list $switch.u_gate_wl.u_cell $switch.u_gate_cl.u_cell] $merge_cells]
 foreach inst [$block getInsts] {
   if {[regexp {^(clock_root|clk_wl_branch|clk_cl_branch)} [$inst getName]]} {
     lappend hand_made [$inst getName]
@@ -167,6 +198,43 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $trunks trunk nets on the trunk rule"
+
+# PORT LATENCY
+# A configuration that must keep another's mean port-register latency behind a slower merge takes
+# it back in the leaves: every leaf buffer in the flavor CLOCK_LEAF_FLAVOR, and the leaves of the
+# operation and symbol port registers as CLOCK_PORT_LEAF. Swapping after the tree keeps its shape.
+if {[info exists ::env(CLOCK_LEAF_FLAVOR)] && $::env(CLOCK_LEAF_FLAVOR) ne ""} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match clkbuf_leaf_* [$inst getName]]
+        && [regsub {_ASAP7_75t_(R|L|SL)$} $master "_ASAP7_75t_$::env(CLOCK_LEAF_FLAVOR)" flavored]
+        && $flavored ne $master} {
+      $inst swapMaster [$db findMaster $flavored]
+      incr swapped
+    }
+  }
+  puts "cts: $swapped leaf buffers to $::env(CLOCK_LEAF_FLAVOR)"
+}
+if {[info exists ::env(CLOCK_PORT_LEAF)] && $::env(CLOCK_PORT_LEAF) ne ""} {
+  set port_cells [concat [get_fanout -from [get_ports {op_valid op_data[*] sym_ready}] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports {op_ready sym_valid sym_data[*]}] -startpoints_only -only_cells]]
+  set port_leaves {}
+  foreach cell $port_cells {
+    set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+    if {![llength $pin]} {
+      continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    if {[string match clkbuf_leaf_* [get_full_name $driver]]} {
+      dict set port_leaves [get_full_name $driver] 1
+    }
+  }
+  foreach name [dict keys $port_leaves] {
+    [$block findInst $name] swapMaster [$db findMaster $::env(CLOCK_PORT_LEAF)]
+  }
+  puts "cts: [dict size $port_leaves] port-register leaf buffers to $::env(CLOCK_PORT_LEAF)"
+}
 
 detailed_placement
 check_placement

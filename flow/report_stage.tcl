@@ -78,7 +78,10 @@ puts $report [format "%s: %d cells, %.1f%% SLVT" $name $count [expr {100.0 * $sl
 # every clk_core sink, and at the registers of the operation and symbol ports. The arrivals go
 # to a table so that the two modes can be compared at the port registers.
 if {$mode ne "shift"} {
-  set root [get_pins u_clkctl.u_switch.u_merge.u_cell/Y]
+  set root [get_pins -quiet u_clkctl.u_switch.u_merge.u_out/Y]
+  if {![llength $root]} {
+    set root [get_pins u_clkctl.u_switch.u_merge.u_cell/Y]
+  }
   set root_arrival [get_property $root arrival_max_rise]
   set core_inputs [get_ports {op_valid op_data[*] sym_ready}]
   set core_outputs [get_ports {op_ready sym_valid sym_data[*]}]

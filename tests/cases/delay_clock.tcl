@@ -1,6 +1,6 @@
 # Deliberate fault: a database with a delay cell in front of one port register's clock pin
-# (register), or in the WLAN branch ahead of the clock switch's merge gate (branch), which
-# clock-check refuses.
+# (register), in the WLAN branch ahead of the clock switch's merge gate (branch), or in front of
+# the clock root buffer (root), which clock-check refuses.
 set kind $::env(FAULT)
 set good $::env(GOOD_DB)
 set bad $::env(BAD_DB)
@@ -17,8 +17,17 @@ switch $kind {
     unset_dont_touch [get_cells u_clkctl.u_switch.u_merge.u_cell]
     set load [get_pins u_clkctl.u_switch.u_merge.u_cell/A]
   }
+  root {
+    set merge [get_cells -quiet u_clkctl.u_switch.u_merge.u_out]
+    if {![llength $merge]} {
+      set merge [get_cells u_clkctl.u_switch.u_merge.u_cell]
+    }
+    set load [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $merge -filter "direction == output"]] \
+      -filter "direction == input"]
+    unset_dont_touch [get_cells -of_objects $load]
+  }
   default {
-    error "fault kind must be register or branch, not '$kind'"
+    error "fault kind must be register, branch or root, not '$kind'"
   }
 }
 if {[llength $load] != 1} {

@@ -20,6 +20,7 @@ CLOCK_LEAF_FLAVOR :=
 CLOCK_PORT_LEAF :=
 SPARE_AREA :=
 PORT_LATENCY :=
+FOOTPRINT_CONFIG :=
 ifeq ($(wildcard $(CONFIG_FILE)),)
 $(error no settings file $(CONFIG_FILE) for CONFIG=$(CONFIG))
 endif
@@ -187,6 +188,17 @@ eco-picture: finish
 	convert $(BUILD)/eco.png -resize 900x -colors 32 -strip -define png:exclude-chunks=date,time doc/$(CONFIG).png
 	@ls -l $(BUILD)/eco*.png doc/$(CONFIG).png
 endif
+
+# The layout of a revision with its spare groups and its clock merge marked, whole and around the
+# merge.
+.PHONY: revision-picture
+revision-picture: finish
+	PICTURE_DEF=$(BUILD)/11_final.def PICTURE_PNG=$(BUILD)/revision.png PICTURE_ZOOM_PNG=$(BUILD)/revision_merge.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/revision_picture.tcl > $(BUILD)/revision_picture.log 2>&1
+	convert $(BUILD)/revision.png -resize 900x -colors 32 -strip -define png:exclude-chunks=date,time doc/$(CONFIG).png
+	convert $(BUILD)/revision_merge.png -resize 700x -colors 32 -strip -define png:exclude-chunks=date,time \
+	  doc/$(CONFIG)_merge.png
+	@ls -l doc/$(CONFIG).png doc/$(CONFIG)_merge.png
 
 # GDS
 # The final DEF streamed by KLayout with the kit's cell layouts; the memories stay black boxes.
@@ -739,12 +751,14 @@ $(addprefix test-,$(TEST_GROUPS)): test-%:
 # the stitched netlist and again on the final one, with the hold buffers that repair put into
 # the chains.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A configuration adds its own last steps in
-# SIGNOFF_EXTRA.
+# SIGNOFF_EXTRA, and one that keeps another's footprint builds that one's layout first
+# (FOOTPRINT_CONFIG), which the frozen check reads.
 SIGNOFF_FLAGS ?=
 SIGNOFF_EXTRA ?=
 .PHONY: signoff
 ifndef ECO
 signoff: gds power-sources routed-picture views equivalence
+	$(if $(FOOTPRINT_CONFIG),$(MAKE) --no-print-directory finish CONFIG=$(FOOTPRINT_CONFIG))
 	$(MAKE) --no-print-directory switch-delays
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory equivalence-final

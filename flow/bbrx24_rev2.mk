@@ -2,8 +2,9 @@
 include flow/bbrx24.mk
 
 # SOURCES
-# ECO 1's patches with revision 2, and the two-stage clock merge.
-ECO_PATCHES := eco/hwcfg_rtl.patch eco/hwcfg_tb.patch eco/rev2_clock_merge.patch
+# ECO 1's patches with revision 2, the two-stage clock merge, and testbench neighbours that drive
+# as late as a neighbour balanced to the port-register latency may (runs/bbrx24_rev2).
+ECO_PATCHES := eco/hwcfg_rtl.patch eco/hwcfg_tb.patch eco/rev2_clock_merge.patch eco/rev2_neighbour_drive.patch
 ECO_ADDED := rtl/bbrx_revision_bit.sv
 HWCFG_REVISION := 2
 
@@ -29,9 +30,11 @@ CLOCK_PORT_LEAF := BUFx12f_ASAP7_75t_SL
 PORT_LATENCY := SS 230.1 TT 176.1 FF 147.3
 
 # SIGN-OFF
-# The merge's edges at SS, TT and FF, and the switch run with delays on a 1 fs grid.
+# bbrx24's layout for the frozen footprint, the merge's edges at SS, TT and FF, the switch run
+# with delays on a 1 fs grid, and the picture with the spare groups and the merge marked.
+FOOTPRINT_CONFIG := bbrx24
 ANALYSIS_CORNERS := slow typical fast
-SIGNOFF_EXTRA := clock-edges switch-fine
+SIGNOFF_EXTRA := clock-edges switch-fine revision-picture
 
 # Build folders.
 BUILD := build/bbrx24_rev2/flow

@@ -6,6 +6,14 @@ synth = "build/bbrx24_rev2/flow/synth/synth.v"
 def = "build/bbrx24_rev2/flow/11_final.def"
 gds = "build/bbrx24_rev2/flow/bbrx.gds"
 
+# FOOTPRINT
+# The revision takes the place of bbrx24_eco1 in the chip, so its ports, pins, pin order and
+# outline are those of bbrx24's final layout.
+[frozen]
+start = "build/bbrx24/flow/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "revision 2 is a new layout of bbrx24 that drops into the chip in place of release 1.2's bbrx24_eco1, so it keeps bbrx24's ports, pin shapes and places, pin order and outline"
+
 # MODES
 [[mode]]
 name = "wlan"

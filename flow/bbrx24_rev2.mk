@@ -19,7 +19,7 @@ SPARE_AREA := 1200
 # CLOCK TREE
 # Masters of the merge's two stages and of the root buffer, matched for equal rise and fall
 # delays from the clk_wl pin (runs/merge_attempts). The merge's rising edge comes 15 ps later than
-# the OR3's, which SLVT leaves and larger leaves at the port registers take back.
+# the OR3's, which SLVT leaves, and larger leaves and leaf drivers at the port registers, take back.
 CLOCK_MERGE := u_cell NOR3x2_ASAP7_75t_SL u_out NOR3x2_ASAP7_75t_SL
 CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_SL
 CLOCK_LEAF_FLAVOR := SL

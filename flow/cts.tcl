@@ -202,7 +202,8 @@ puts "cts: $trunks trunk nets on the trunk rule"
 # PORT LATENCY
 # A configuration that must keep another's mean port-register latency behind a slower merge takes
 # it back in the leaves: every leaf buffer in the flavor CLOCK_LEAF_FLAVOR, and the leaves of the
-# operation and symbol port registers as CLOCK_PORT_LEAF. Swapping after the tree keeps its shape.
+# operation and symbol port registers and the buffers that drive them as CLOCK_PORT_LEAF.
+# Swapping after the tree keeps its shape.
 if {[info exists ::env(CLOCK_LEAF_FLAVOR)] && $::env(CLOCK_LEAF_FLAVOR) ne ""} {
   set swapped 0
   foreach inst [$block getInsts] {
@@ -230,10 +231,20 @@ if {[info exists ::env(CLOCK_PORT_LEAF)] && $::env(CLOCK_PORT_LEAF) ne ""} {
       dict set port_leaves [get_full_name $driver] 1
     }
   }
+  set parents {}
   foreach name [dict keys $port_leaves] {
+    set inst [$block findInst $name]
+    $inst swapMaster [$db findMaster $::env(CLOCK_PORT_LEAF)]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+      dict set parents [[$driver getInst] getName] 1
+    }
+  }
+  foreach name [dict keys $parents] {
     [$block findInst $name] swapMaster [$db findMaster $::env(CLOCK_PORT_LEAF)]
   }
-  puts "cts: [dict size $port_leaves] port-register leaf buffers to $::env(CLOCK_PORT_LEAF)"
+  puts "cts: [dict size $port_leaves] port-register leaf buffers and the [dict size $parents] buffers that drive\
+    them to $::env(CLOCK_PORT_LEAF)"
 }
 
 detailed_placement

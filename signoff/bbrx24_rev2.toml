@@ -108,7 +108,7 @@ name = "delayed_clock_root"
 needs = ["build/bbrx24_rev2/flow/11_final.odb"]
 build = "make clock-fault FAULT=root CONFIG=bbrx24_rev2 CHECK_DB=build/bbrx24_rev2/flow/11_final.odb && cp build/bbrx24_rev2/flow/fault_clock_root.odb build/bbrx24_rev2/flow/11_final.odb"
 command = "make clock-check CLOCK_CORNERS=SS CONFIG=bbrx24_rev2 CHECK_DB=build/bbrx24_rev2/flow/11_final.odb CLOCK_PARASITICS=extracted"
-says = "from the published"
+says = "mean port-register latency"
 
 [[fault]]
 name = "slvt_over_share"

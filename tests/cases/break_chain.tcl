@@ -9,16 +9,19 @@ set text [read $file]
 close $file
 
 # SCAN FLOPS
-# Where each scan flop's SI input sits in the text, and which flop each net feeds.
+# Where each scan flop's SI input sits in the text, and which flop each net feeds. A spare flop's
+# output is open, so its QN is left out of the netlist and no chain goes on from it.
 set feeds {}
 set outputs {}
 foreach block [regexp -all -inline -indices {SDFHx\d_ASAP7_75t_\w+\s+[^;]*?;} $text] {
   lassign $block start end
   set cell [string range $text $start $end]
   if {![regexp {^\S+\s+(\S+)} $cell -> name]
-      || ![regexp -indices {\.SI\(([^)]*)\)} $cell -> si]
-      || ![regexp {\.QN\(([^)]*)\)} $cell -> qn]} {
+      || ![regexp -indices {\.SI\(([^)]*)\)} $cell -> si]} {
     error "unreadable scan flop at offset $start of $good"
+  }
+  if {![regexp {\.QN\(([^)]*)\)} $cell -> qn]} {
+    set qn ""
   }
   set net [string trim [string range $cell {*}$si]]
   dict set feeds $net [list $name [expr {$start + [lindex $si 0]}] [expr {$start + [lindex $si 1]}]]

@@ -77,6 +77,32 @@ bbrx24_eco1,setup_slack_ns,0.029859
 bbrx24_eco1,synth_cells,58362
 bbrx24_eco1,timed_endpoints,79097
 bbrx24_eco1,wire_length_um,517687
+bbrx24_rev2,bench_complex_taps_per_cycle,48
+bbrx24_rev2,bench_complex_taps_per_cycle_cell,48
+bbrx24_rev2,bench_correlations_per_cycle,2
+bbrx24_rev2,bench_correlations_per_cycle_cell,2
+bbrx24_rev2,bench_correlations_per_cycle_jitter,2
+bbrx24_rev2,bench_switch_cl_to_wl_ns,4.975
+bbrx24_rev2,bench_switch_rows_stored,9
+bbrx24_rev2,bench_switch_sample_loads,95
+bbrx24_rev2,bench_switch_symbol_halves,2256
+bbrx24_rev2,bench_switch_symbol_mismatches,0
+bbrx24_rev2,bench_switch_wl_to_cl_ns,5.745
+bbrx24_rev2,bench_vector_ops_per_cycle,1
+bbrx24_rev2,bench_vector_ops_per_cycle_cell,1
+bbrx24_rev2,cell_area_um2,10472.7
+bbrx24_rev2,core_area_um2,34709.6
+bbrx24_rev2,die_area_um2,35536.1
+bbrx24_rev2,excepted_endpoints,2956
+bbrx24_rev2,exceptions,66
+bbrx24_rev2,hold_slack_ns,0.007721
+bbrx24_rev2,max_delays_ns,8.211
+bbrx24_rev2,period_ns,0.909
+bbrx24_rev2,power_mw,63.6507
+bbrx24_rev2,setup_slack_ns,0.033085
+bbrx24_rev2,synth_cells,58414
+bbrx24_rev2,timed_endpoints,79097
+bbrx24_rev2,wire_length_um,529624
 bbrx_eco1,bench_complex_taps_per_cycle,32
 bbrx_eco1,bench_complex_taps_per_cycle_cell,32
 bbrx_eco1,bench_correlations_per_cycle,2

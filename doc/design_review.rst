@@ -13,7 +13,9 @@ They are settled in *BBRX interface*. Findings D1 to D5 came from the same
 kind of review of the derivative ``bbrx24`` (``TAPS`` = 24), before its
 outline was fixed. Findings E1 to E5 came from the review of ECO 1, which
 adds the HWCFG register to the routed layouts of release 1.1. E2 was checked
-and is not a fault.
+and is not a fault. Findings R1 to R5 came from the review of revision 2 of
+``bbrx24``, a new base-layer layout with a balanced clock merge, HWCFG and
+spare cells on the footprint of ``bbrx24``.
 
 The last column names the testbench run (by its ``+test=`` plusarg) or the
 flow run that covers each finding, with its result. Every testbench run
@@ -328,3 +330,65 @@ the architecture gets the same review.
      - ``random_ops`` and ``resets`` of both ECO levels in four-state
        simulation and in the sign-off's bench (18 of 18), and the fault
        ``hwcfg_wrong_taps`` that the bench catches (runs/eco_1)
+   * - R1
+     - A NOR3 merge followed by a NOR3 with one input used still falls late,
+       because the second stage sees the first stage's slow rising slew on
+       one edge only: a NOR3x1 pair with a BUFx6f root was worked out at
+       2 ps late at SS, a low phase of 452.4 ps.
+     - high
+     - The match is tuned, not assumed: sizes, input pin, root buffer and
+       the load between the stages are searched together at SS, TT and FF on
+       the released database, each structure tried is a recorded attempt,
+       and after three the best one goes into the layout, listed as a miss
+       if it misses.
+     - four attempts in runs/merge_attempts (the fourth because the best
+       point of the third put the port registers 30 ps late), and the
+       clock-edge report on the final database of ``bbrx24_rev2``: fall
+       less rise -0.81, -0.45 and +0.63 ps at SS, TT and FF, shortest merge
+       phase 453.74 ps, a miss of 0.81 ps listed in ``signoff/pending``
+   * - R2
+     - The switch run with the layout's delays rounds every delay and the
+       source to 1 ps, so it cannot resolve a match under a picosecond: a
+       matched merge can read 454 ps and fail, and a 0.9 ps mismatch can round
+       away.
+     - high
+     - The edge match is judged on the timer's clock-edge report at 0.01 ps,
+       and the switch run with delays is repeated on a 1 fs grid with an
+       exact 909.091 ps source, at the merge output and at the port
+       registers.
+     - ``make switch-fine`` on ``bbrx24_rev2`` at SS and FF (runs/bbrx24_rev2)
+   * - R3
+     - The kit has no scan flop with a reset, a spare scan flop with a tied
+       clock counts as an unclocked register in the flow's setup check, and
+       the floorplan check fails a scan flop on no chain.
+     - medium
+     - The spare flop is the kit's SDFHx1 without reset, clocked from the
+       nearest ``clk_core`` leaf, with D, SI and SE tied, and the floorplan
+       check names the spare flops as off-chain with the reason.
+     - the flow's setup check and the floorplan check on ``bbrx24_rev2``
+       (20 groups of 14 cells, every spare flop off-chain and on a leaf of
+       the core tree), and the fault ``unfixed_spare`` that the floorplan
+       check catches
+   * - R4
+     - Putting HWCFG into the shared ``rtl/``, ``sim/`` and ``tb/`` files
+       breaks the ECO patches, so the ECO levels would no longer rebuild and
+       CI's ECO benches would fail.
+     - medium
+     - The revision applies the same ``eco/`` patches with revision 2, and
+       its own patches, to its own copy of the sources. The shared files and
+       the released patches stay as they are.
+     - CI's ECO benches, and ``bbrx``, ``bbrx24``, ``bbrx_eco1`` and
+       ``bbrx24_eco1`` rebuilt from a clean clone to their released final
+       DEFs byte for byte (2e30b22e..., 3e2bf711..., d1a887c6...,
+       92bc521e...)
+   * - R5
+     - The neighbours balance their clocks to the mean port-register latency
+       that the integration notes publish for ``bbrx24``, and an extra merge
+       stage, a new tree and another root move it by 10 to 25 ps, while only
+       insertion and the mode match are checked.
+     - medium
+     - The revision keeps the mean port-register latency within 10 ps of the
+       published figures at every corner, and publishes its own.
+     - the clock check of ``bbrx24_rev2`` against 230.1, 176.1 and 147.3 ps
+       (runs/bbrx24_rev2), which fails on the planted fault
+       ``delayed_clock_root``

@@ -341,8 +341,9 @@ Firmware should take the correlator length from HWCFG (0x04C) bits [7:0]
 rather than from a build constant. It tells how many chips word 4 of
 ``CODE0`` and ``CODE1`` holds (chips 64 to ``TAPS`` + 48), which pass counts
 suit a code length, and how many new samples (4 x ``TAPS``) pass before the
-first result. HWCFG exists in the ECO 1 levels only. In release 1.1, 0x04C
-reads zero, which firmware can take as the sign of a block without HWCFG.
+first result. HWCFG exists in the ECO 1 levels (revision 1) and in revision 2
+of ``bbrx24`` (revision 2). In release 1.1, 0x04C reads zero, which firmware
+can take as the sign of a block without HWCFG.
 
 Pins
 ----
@@ -681,3 +682,161 @@ database.
 The chains of ``bbrx24`` are 16 as in ``bbrx``: chain 6 holds the 602 flops
 of ``hclk``, chain 9 the 40 of ``clk_smp``, and the other fourteen 877 or
 878 flops of ``clk_core`` each (12,928 flops in all).
+
+Revision 2 of bbrx24
+--------------------
+
+``bbrx24_rev2`` is a new layout of ``bbrx24`` that takes the place of release
+1.2's ``bbrx24_eco1`` in the chip. It is built with ``CONFIG=bbrx24_rev2``
+into ``build/bbrx24_rev2``, with its views in ``build/bbrx24_rev2/views``
+under the same file names. Its outline, pins and pin order, ports, clocks,
+modes, port budgets and constraints are those of ``bbrx24``: the sign-off's
+frozen check compares its final layout with that of ``bbrx24`` (ports,
+pins, pin order and outline), and the 271 pins of its LEF abstract equal
+those of ``bbrx24`` in shape, layer, place and order. The memories keep
+their places.
+
+What changes for the chip:
+
+- The ``clk_core`` merge gate is a NOR3 followed by a NOR3, whose rise and
+  fall from the ``clk_wl`` pin agree within 0.81 ps at SS, TT and FF, against
+  23.5 ps in release 1.2. The shortest ``clk_core`` phase at the merge
+  output is 453.74 ps at SS by the timer (453.628 ps in the switch run on a
+  1 fs grid), still under half the ``clk_wl`` period.
+- HWCFG reads 0x00000218 (``TAPS`` = 24, revision 2), with the behaviour of
+  ECO 1. Each revision bit keeps its tie-high and tie-low pair for a later
+  metal change.
+- 20 groups of spare cells lie on a grid over the core for later metal-only
+  changes.
+
+The mean latency at the 167 port registers, from the synthesizer pin and
+without derates, is kept within 10 ps of the figures published for
+``bbrx24`` above, which the neighbours balance to. From the clock check of
+``make signoff CONFIG=bbrx24_rev2`` on the final database with extracted
+parasitics (run record *Release 2.0*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``wlan`` (from ``clk_wl``)
+     - ``cellular`` (from ``clk_cl``)
+     - Published for ``bbrx24`` (``wlan``)
+   * - SS
+     - 233.5 ps
+     - 236.3 ps
+     - 230.1 ps
+   * - TT
+     - 177.3 ps
+     - 179.5 ps
+     - 176.1 ps
+   * - FF
+     - 147.7 ps
+     - 149.6 ps
+     - 147.3 ps
+
+Spare cells
+~~~~~~~~~~~
+
+Each group is 14 RVT cells abutted in one row, 4.968 um wide: a TIELOx1, three
+NAND2x1, three NOR2x1, three INVx1, a BUFx2, an AO21x1, an OAI21x1 and an
+SDFHx1, in that order from the west (instances ``spare_NN.tie``,
+``spare_NN.nand_0`` to ``_2``, ``spare_NN.nor_0`` to ``_2``,
+``spare_NN.inv_0`` to ``_2``, ``spare_NN.buf``, ``spare_NN.ao21``,
+``spare_NN.oai21`` and ``spare_NN.flop``). Every gate input and the flop's
+D, SI and SE are on the group's tie cell (net ``spare_NN.zero``), and every
+output is open. The flop's clock comes from a leaf of the ``clk_core`` tree,
+so a metal change that uses it needs no clock net. The kit has no scan flop
+with a reset, so a reset is made from the group's gates when the flop is
+used. The flops are on no scan chain. The 280 cells take 26.8 um2, 0.1% of
+the core, and are counted in the cell count and the utilization.
+
+The groups' lower-left corners, in um from the die's lower-left corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x
+     - y
+     - Orientation
+   * - ``spare_00``
+     - 14.958
+     - 19.980
+     - R0
+   * - ``spare_01``
+     - 47.628
+     - 19.980
+     - R0
+   * - ``spare_02``
+     - 80.298
+     - 19.980
+     - R0
+   * - ``spare_03``
+     - 112.968
+     - 19.980
+     - R0
+   * - ``spare_04``
+     - 145.638
+     - 19.980
+     - R0
+   * - ``spare_05``
+     - 178.308
+     - 19.980
+     - R0
+   * - ``spare_06``
+     - 210.978
+     - 19.980
+     - R0
+   * - ``spare_07``
+     - 14.958
+     - 57.780
+     - R0
+   * - ``spare_08``
+     - 48.870
+     - 57.780
+     - R0
+   * - ``spare_09``
+     - 79.812
+     - 57.780
+     - R0
+   * - ``spare_10``
+     - 112.968
+     - 57.780
+     - R0
+   * - ``spare_11``
+     - 145.638
+     - 57.780
+     - R0
+   * - ``spare_12``
+     - 178.308
+     - 57.780
+     - R0
+   * - ``spare_13``
+     - 210.978
+     - 57.780
+     - R0
+   * - ``spare_14``
+     - 14.958
+     - 95.850
+     - MX
+   * - ``spare_15``
+     - 48.870
+     - 95.850
+     - MX
+   * - ``spare_16``
+     - 79.812
+     - 95.850
+     - MX
+   * - ``spare_17``
+     - 14.958
+     - 133.650
+     - MX
+   * - ``spare_18``
+     - 47.628
+     - 133.920
+     - R0
+   * - ``spare_19``
+     - 80.298
+     - 133.650
+     - MX

@@ -380,9 +380,10 @@ apply on ``hresetn``.
    * - 0x04C
      - HWCFG
      - RO
-     - 0x00000110 or 0x00000118
-     - [7:0] ``TAPS``, [11:8] revision, 1 after ECO 1 (levels ``bbrx_eco1``
-       and ``bbrx24_eco1`` only; 0x04C reads zero in release 1.1)
+     - 0x00000110, 0x00000118 or 0x00000218
+     - [7:0] ``TAPS``, [11:8] revision: 1 after ECO 1 (levels ``bbrx_eco1``
+       and ``bbrx24_eco1``), 2 in revision 2 (``bbrx24_rev2``); 0x04C reads
+       zero in release 1.1
    * - 0x100 to 0x110
      - CODE0
      - RW

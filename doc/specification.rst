@@ -481,6 +481,18 @@ branches off. One gate combines the three gated clocks, so the test mux adds
 no stage. The ``clk_smp`` and ``hclk`` roots each have a test mux, so one
 tree per domain serves all modes.
 
+The merge gate of releases 1.0 to 1.2 is an OR3 (a NOR3 and an inverter),
+whose output falls through the NOR3's three series PMOS and rises through
+the inverter alone, so its fall is 23.5 ps slower at SS. Because
+``clk_wl`` has an exact 50% duty cycle, every ps of that mismatch is taken
+from one phase of ``clk_core``. Revision 2 (``bbrx24_rev2``) merges with a
+NOR3 followed by a NOR3 with one input used and the others tied low. It is
+still a pure OR of the three gated clocks behind the same wrapper, so the
+switch's behaviour below is unchanged, but each edge now crosses one
+three-PMOS stack and one single NMOS, and the two edges from the
+``clk_wl`` pin differ by at most 0.81 ps at SS, TT and FF. The sizes, the input used and the root buffer
+were chosen by trials at SS, TT and FF, recorded with their figures.
+
 The applied select is an ``hclk`` register in the switch. The switch takes a
 new select only when idle, and a ``CLKSEL`` write made during a switch is held
 until that switch is done. ``hresetn`` never starts a switch. The applied
@@ -939,7 +951,8 @@ Open in this revision
   the ``clk_wl`` period (431 ps in ``bbrx`` and 432 ps in ``bbrx24`` at SS,
   against 454.5 ps), because the merge gate (OR3x4) falls 23.5 ps slower
   than it rises. The limit is met at zero delay only. The ECO keeps the clock
-  tree, so a fix waits for a base-layer revision that balances the two edges
-  of the merge gate and the first tree buffers.
+  tree. Revision 2 of ``bbrx24`` balances the merge's two edges to within
+  0.81 ps, which leaves its shortest merge phase at 453.74 ps at SS, still
+  under the limit.
 - The memories have typical-corner views only, so the figures that rest on
   their timing and power are estimates.

@@ -8,7 +8,9 @@ three-PMOS stack and one single NMOS. The source
 is an exact 50% clock, so the rise and fall delays from the ``clk_wl`` pin to
 the merge output must agree to a small fraction of a picosecond at SS, TT
 and FF. The match was searched with the timer on the released final
-database of ``bbrx24`` before any layout, in three attempts.
+database of ``bbrx24`` before any layout, in three attempts, and a fourth was
+needed because the best point of the third missed the latency that the
+neighbours balance to.
 
 How the figures were taken
 --------------------------
@@ -239,13 +241,157 @@ What limits it:
 - The port registers lose a further 3.9 to 6.4 ps of low phase in the
   released tree. The limit holds at the merge output, and these are reported only.
 
+Attempt 4: the latency in a rebuilt tree
+----------------------------------------
+
+The NOR3xp33 SL pair of attempt 3 (on input A) was built into the revision's placement
+(``flow/cts.tcl`` with the merge and root set by ``CLOCK_MERGE`` and
+``CLOCK_ROOT_BUFFER`` on a copy of ``6_placed.odb``, then
+``flow/check_clocks.tcl`` at SS, TT and FF with placement estimates). The
+BUFx4 root cannot drive the trunk, so the tree builder put a BUFx16f behind
+it, and that stage and the merge's slower rising edge added about 30 ps to
+the port registers. Against the published means the ``wlan`` figures were:
+
+.. list-table:: Mean port-register latency after the tree, ``wlan``, against 230.1 / 176.1 / 147.3 ps
+   :header-rows: 1
+
+   * - Merge and root
+     - SS
+     - TT
+     - FF
+   * - released ``bbrx24`` tree (OR3x4, BUFx16f), same method
+     - -0.4
+     - -1.5
+     - -2.2
+   * - NOR3xp33 pair, BUFx4 root
+     - +31.7
+     - +20.3
+     - +14.4
+   * - NOR3xp33 pair, BUFx4 then BUFx16f
+     - +29.6
+     - +17.3
+     - +11.2
+   * - NOR3xp33 pair, BUFx16f root (71.4 ps from pin to root, over 70)
+     - +55.1
+     - +38.0
+     - +29.3
+   * - NOR3x2 SL pair on B, BUFx16f root
+     - +18.1
+     - +8.7
+     - +3.5
+   * - the same, every leaf buffer SLVT
+     - +11.1
+     - +4.5
+     - +1.0
+   * - the same, and BUFx12f SLVT at the 15 leaves of the port registers
+     - +4.8
+     - -0.1
+     - -2.1
+   * - the same, and BUFx12f SLVT at the 5 buffers that drive those leaves
+     - -0.9
+     - -3.3
+     - -4.2
+
+The NOR3xp33 points miss the 10 ps that the neighbours allow by 20 ps or
+more, so the phase-best point cannot go into the layout. The search of
+attempt 2 was taken up again for the BUFx16f root, which keeps the tree of
+the release. The NOR3x2 pairs are weakly loaded by the stage net (about
+1 ps per fF at SS against 9.5 for NOR3xp33), so their match survives routing.
+Trials on the released database (``flow/merge_trial.tcl``, 126 points of
+NOR3x2 and NOR3x1 stages on A, B and C at 0 to 0.6 fF) gave:
+
+.. list-table:: NOR3x2 SL pair on B, BUFx16f root, no stage wire, ``clk_wl``, in ps
+   :header-rows: 1
+
+   * - Corner
+     - Fall less rise
+     - Merge high / low
+     - Lowest port low phase
+     - Mean latency change on the released tree
+   * - SS
+     - -0.49
+     - 454.05 / 455.04
+     - 443.43
+     - +17.53
+   * - TT
+     - -0.32
+     - 454.22 / 454.86
+     - 445.78
+     - +12.08
+   * - FF
+     - 0.66
+     - 455.21 / 453.88
+     - 446.91
+     - +9.22
+
+The L/SL pair on A at 0.6 fF came to 0.49 ps at the worst corner but cost
+3.4 ps more latency at SS, and a BUFx24 root cost 2 ps more latency with the
+same match. Letting the tree builder pick SLVT leaf cells itself gave another
+tree, with the means 29 to 40 ps late, so the leaves are swapped after the
+tree is built (``CLOCK_LEAF_FLAVOR``, ``CLOCK_PORT_LEAF``), which keeps its
+shape.
+
+Chosen point
+------------
+
+NOR3x2_ASAP7_75t_SL in both stages, the first stage's output on input B of
+the second (A and C on the tie cell), the two cells abutting at the clock
+entry with the tie cell beside them, a BUFx16f_ASAP7_75t_SL root 3 um west,
+SLVT leaf buffers, and BUFx12f_ASAP7_75t_SL leaves and leaf drivers at the
+port registers. On
+the final database of ``bbrx24_rev2`` (``make clock-edges`` at SS, TT and FF,
+extracted wires, in the release build of runs/release_2_0) the merge output
+gives:
+
+.. list-table:: Final database, in ps
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Merge rise / fall
+     - Fall less rise
+     - Merge high / low
+     - Lowest port low phase
+   * - SS
+     - ``clk_wl``
+     - 47.60 / 46.79
+     - -0.81
+     - 453.74 / 455.35
+     - 447.63
+   * - TT
+     - ``clk_wl``
+     - 35.05 / 34.60
+     - -0.45
+     - 454.10 / 454.99
+     - 447.64
+   * - FF
+     - ``clk_wl``
+     - 23.23 / 23.86
+     - 0.63
+     - 455.17 / 453.92
+     - 447.91
+   * - SS
+     - ``clk_cl``
+     - 49.76 / 48.53
+     - -1.22
+     - 649.82 / 652.26
+     - 644.54
+
+The shortest merge phase is 453.74 ps (high, at SS), 0.81 ps under the
+limit, against 431.0 ps in release 1.2. With the routed wires the SS figure
+came out 0.32 ps further from zero than the trial on the released database.
+SS and FF lean opposite ways, so no load or pin of the trials brings both
+under 0.49 ps, and the miss stays open in ``signoff/pending``. The mean
+port-register latencies are in the revision's record (runs/bbrx24_rev2).
+
 Not checked
 -----------
 
-- The gated clock nets and the stage net are placement estimates and a
-  lumped load, not an extraction. The chosen point has not been placed,
-  routed or timed with a rebuilt tree.
+- In attempts 1 to 3 the gated clock nets and the stage net are placement
+  estimates and a lumped load, not an extraction. Only the chosen point was
+  placed, routed and extracted.
 - Attempt 2 left out the port registers and drew its zeros by linear
   interpolation between two loads. Attempt 3 showed that this was off by up
   to 0.3 ps for the NOR3xp33 pairs.
-- No switch run with delays was made.
+- The switch runs with delays of the chosen point are in the revision's
+  record.

@@ -317,7 +317,9 @@ the architecture gets the same review.
        machine shared with a whole sign-off and three DRC draws, the three
        groups side by side (an earlier clean-clone run took 19 min 24 s), and
        in 12 min 38 s on a clean clone of the release 1.2 records with an
-       empty ``HOME`` and no other run on the machine
+       empty ``HOME`` and no other run on the machine; with revision 2's
+       group added, 22 steps in 16 min 0 s on a clean clone beside a whole
+       layout and sign-off
    * - E5
      - The testbench counts 0x04C among its unused addresses and expects
        zero there in ``random_ops``, so the patched design fails the bench at
@@ -356,7 +358,10 @@ the architecture gets the same review.
        and the switch run with delays is repeated on a 1 fs grid with an
        exact 909.091 ps source, at the merge output and at the port
        registers.
-     - ``make switch-fine`` on ``bbrx24_rev2`` at SS and FF (runs/bbrx24_rev2)
+     - ``make switch-fine`` on ``bbrx24_rev2`` at SS and FF: merge output
+       453.628 ps high at SS and 453.918 ps low at FF, port registers down to
+       447.775 ps, bit exact, 0 timing checks missed (runs/release_2_0); the
+       1 ps runs read 454 and 455 ps there
    * - R3
      - The kit has no scan flop with a reset, a spare scan flop with a tied
        clock counts as an unclocked register in the flow's setup check, and
@@ -389,6 +394,8 @@ the architecture gets the same review.
      - medium
      - The revision keeps the mean port-register latency within 10 ps of the
        published figures at every corner, and publishes its own.
-     - the clock check of ``bbrx24_rev2`` against 230.1, 176.1 and 147.3 ps
-       (runs/bbrx24_rev2), which fails on the planted fault
-       ``delayed_clock_root``
+     - the clock check of ``bbrx24_rev2`` against 230.1, 176.1 and 147.3 ps:
+       +3.4, +1.2 and +0.4 ps (``wlan``), +6.2, +3.4 and +2.3 ps
+       (``cellular``) at SS, TT and FF, with SLVT leaves and larger leaves
+       and leaf drivers at the port registers (runs/bbrx24_rev2); it fails on
+       the planted fault ``delayed_clock_root``

@@ -211,3 +211,30 @@ Runs
      - 0
      - 18 and 19 cells added, none removed or moved
      - release_1_2
+   * - merge trials on the released bbrx24 database, and the tree rebuilt on the revision's placement
+     - timing trials, clock trees
+     - 
+     -
+     -
+     -
+     -
+     - NOR3x2 pair chosen; port latency within 10 ps with SLVT and larger port leaves
+     - merge_attempts
+   * - bbrx24_rev2, first layout and sign-off, clean clone of c77349d
+     - GDS, whole sign-off, project checks
+     - +33.1 wlan (SS, extracted)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,472.7 um2 of cells, 20 spare groups
+     - bbrx24_rev2
+   * - release 2.0, bbrx24_rev2, clean clone of 2a3da91
+     - release run
+     - +33.1 wlan (SS, extracted)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 10,472.7 um2 of cells
+     - release_2_0

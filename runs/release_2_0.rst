@@ -80,11 +80,13 @@ Databases
      - ``58af9e22...6813``
      - new; GDS ``873ce7ad...39dd``
 
-At c77349d a clean clone also rebuilt ``bbrx``, ``bbrx24``, ``bbrx_eco1``
-and ``bbrx24_eco1`` (``make finish CONFIG=bbrx24_eco1`` and ``CONFIG=bbrx_eco1``)
-to the final DEFs of release 1.2 byte for byte: ``2e30b22e...ccc6``,
-``3e2bf711...9bb3``, ``d1a887c6...29df`` and ``92bc521e...e30f``. The
-commits after it change no script or setting of those levels.
+A clean clone of cd67fe7 rebuilt ``bbrx``, ``bbrx24``, ``bbrx_eco1`` and
+``bbrx24_eco1`` from nothing (``make finish CONFIG=bbrx24_eco1`` and
+``CONFIG=bbrx_eco1``) to the final DEFs of release 1.2 byte for byte:
+``2e30b22e...ccc6``, ``3e2bf711...9bb3``, ``d1a887c6...29df`` and
+``92bc521e...e30f``. The same clone, brought to 950a4ff (the records of
+this release), ran the clock tree stage again for every level, since its
+script had changed, and every final DEF kept its hash.
 
 Sign-off
 --------
@@ -233,3 +235,7 @@ Not checked
   cycles; the project's equivalence proofs are full.
 - The memories have typical views only.
 - The windows listed above as unchecked were drawn in no run.
+
+CI (``.ci/run`` with an empty ``HOME``) on a clean clone of 950a4ff passed
+22 of 22 steps in 15 min 31 s, beside the rebuild of the four released
+levels above.

@@ -104,6 +104,7 @@ module bbrx
   // TRIGGER
   logic        sync_valid;
   logic [15:0] sync_index;
+  logic [16:0] sync_lag;
   logic [1:0]  stat_trig_state;
   logic [31:0] stat_peak_mag;
   logic [15:0] stat_peak_index;
@@ -253,6 +254,7 @@ module bbrx
     .mf_ready        (mf_ready),
     .sync_valid      (sync_valid),
     .sync_index      (sync_index),
+    .sync_lag        (sync_lag),
     .stat_state      (stat_trig_state),
     .stat_peak_mag   (stat_peak_mag),
     .stat_peak_index (stat_peak_index),
@@ -274,6 +276,7 @@ module bbrx
     .cfg_last_row      (cfg_last_row),
     .sync_valid        (sync_valid),
     .sync_index        (sync_index),
+    .sync_lag          (sync_lag),
     .line_valid        (line_valid),
     .line_sample       (line_sample),
     .line_index        (line_index),

@@ -25,6 +25,7 @@ module bbrx_clkctl (
   logic rst_wl_n;
   logic rst_cl_n;
   logic core_run_hclk;
+  logic branch_run;                         // branches may leave reset
 
   // TEST MUXES
   bbrx_clkmux u_smp_mux (
@@ -42,22 +43,33 @@ module bbrx_clkctl (
   );
 
   // CORE RESET RELEASE
+  bbrx_reset_sync u_reset_hclk (
+    .clk       (hclk_root),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (core_run_hclk)
+  );
+
+  // The switch may set its applied select at any hclk edge while core_run_hclk is low, so the
+  // branches leave reset only an hclk cycle after it rises, once their select synchronizers
+  // show the new value.
+  always_ff @(posedge hclk_root or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      branch_run <= 1'b0;
+    end else begin
+      branch_run <= core_run_hclk;
+    end
+  end
+
   bbrx_reset_sync u_reset_wl (
     .clk       (clk_wl),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (branch_run),
     .rst_out_n (rst_wl_n)
   );
 
   bbrx_reset_sync u_reset_cl (
     .clk       (clk_cl),
-    .rst_in_n  (core_rst_n),
+    .rst_in_n  (branch_run),
     .rst_out_n (rst_cl_n)
-  );
-
-  bbrx_reset_sync u_reset_hclk (
-    .clk       (hclk_root),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (core_run_hclk)
   );
 
   // Released by clk_core edges, which return once the applied branch is on.

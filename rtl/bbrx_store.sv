@@ -16,6 +16,7 @@ module bbrx_store (
   // SYNC AND SAMPLES
   input  logic         sync_valid,
   input  logic [15:0]  sync_index,
+  input  logic [16:0]  sync_lag,               // samples from sync_index to the closing interval
   input  logic         line_valid,
   input  logic [39:0]  line_sample,            // {b_q, b_i, a_q, a_i}
   input  logic [15:0]  line_index,
@@ -69,9 +70,10 @@ module bbrx_store (
 
   store_state_t state;
   logic [15:0]  newest_index;                   // last sample that entered the line
-  logic [15:0]  target_index;
-  logic [15:0]  target_gap;
+  logic [16:0]  sync_entered;
+  logic [16:0]  entered;                        // samples that entered after the sync index
   logic         target_passed;
+  logic         target_next;
   logic         start;
 
   always_ff @(posedge clk) begin
@@ -80,15 +82,22 @@ module bbrx_store (
     end
   end
 
+  // The window can end more than 65,535 samples after the sync index, so the count since the
+  // sync index starts from the trigger's lag to the closing interval, which is exact, and adds
+  // the few samples that entered after that interval.
+  assign sync_entered = sync_lag + {1'b0, newest_index - sync_index - sync_lag[15:0]};
+
   always_ff @(posedge clk) begin
     if (state == STORE_IDLE && sync_valid) begin
-      target_index <= sync_index + delay;
+      entered <= sync_entered + {16'd0, line_valid};
+    end else if (state == STORE_WAIT && line_valid) begin
+      entered <= entered + 17'd1;
     end
   end
 
-  assign target_gap = target_index - newest_index;
-  assign target_passed = (target_gap == 16'd0) | target_gap[15];
-  assign start = (state == STORE_WAIT) & line_valid & (target_passed | (line_index == target_index));
+  assign target_passed = entered >= {1'b0, delay};
+  assign target_next = (entered + 17'd1) == {1'b0, delay};
+  assign start = (state == STORE_WAIT) & line_valid & (target_passed | target_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n || command) begin

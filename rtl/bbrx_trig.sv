@@ -24,6 +24,7 @@ module bbrx_trig (
   // SYNC AND STATUS
   output logic        sync_valid,
   output logic [15:0] sync_index,
+  output logic [16:0] sync_lag,             // samples from the sync index to the closing interval
   output logic [1:0]  stat_state,
   output logic [31:0] stat_peak_mag,
   output logic [15:0] stat_peak_index,
@@ -117,6 +118,9 @@ module bbrx_trig (
   assign open_pick = open_upper ? {1'b1, open_high} : {1'b0, open_low};
 
   // CANDIDATE REGISTERS
+  // The results of the cycle of an arm or a stop are dropped here, since THR1 has judged them with
+  // the value from before the load.
+  logic        command;
   logic        ready_1;
   logic        last_1;
   logic [15:0] index_1;
@@ -129,6 +133,8 @@ module bbrx_trig (
   logic [31:0] open_mag_1;
   logic [5:0]  open_phase_1;
 
+  assign command = cfg_load & (cmd_arm | cmd_stop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_1 <= 1'b0;
@@ -138,8 +144,8 @@ module bbrx_trig (
     end else begin
       ready_1 <= mf_ready;
       last_1 <= res_last;
-      all_valid_1 <= |valid;
-      open_valid_1 <= |hit;
+      all_valid_1 <= |valid & ~command;
+      open_valid_1 <= |hit & ~command;
     end
   end
 
@@ -200,13 +206,14 @@ module bbrx_trig (
       state <= IDLE;
       sync_valid <= 1'b0;
       sync_index <= '0;
+      sync_lag <= '0;
       end_index <= '0;
       stat_peak_mag <= '0;
       stat_peak_index <= '0;
       stat_peak_phase <= '0;
       stat_peak_corr <= 1'b0;
       stat_peak_dwell <= 1'b0;
-    end else if (cfg_load && (cmd_arm || cmd_stop)) begin
+    end else if (command) begin
       sync_valid <= 1'b0;
       if (cmd_arm) begin
         stat_peak_mag <= '0;
@@ -240,6 +247,7 @@ module bbrx_trig (
           state <= SYNCED;
           sync_valid <= 1'b1;
           sync_index <= new_index - {8'd0, new_phase, 2'b00};
+          sync_lag <= {1'b0, index_1 - new_index} + {9'd0, new_phase, 2'b00};
         end else begin
           state <= SEARCHING;
         end

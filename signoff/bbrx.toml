@@ -140,8 +140,8 @@ reason = "two-stage synchronizers: the update and status handshakes, the applied
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_clkctl.u_reset_core.stage2"]
-reason = "the asynchronous core reset is released through a synchronizer in every domain, and its released copy is seen by the sample and bus sides through synchronizers"
+from = ["core_rst_n", "u_clkctl.u_reset_core.stage2", "u_clkctl.branch_run"]
+reason = "the asynchronous core reset is released through a synchronizer in every domain, and its released copy is seen by the sample and bus sides through synchronizers. The switch branches are released through their own synchronizers from branch_run, which follows the bus-side copy by one hclk edge and is cleared at once by the core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -33,10 +33,9 @@ BENCH_LIST := tb/bbrx_tb.f
 MODELS := sim
 
 # PATCHED SOURCES
-# An ECO configuration, and a revision of the base layers, builds from the released RTL and
-# testbench with the patches of eco/ applied to a copy in its build folder, so that rtl/ and tb/
-# stay as released and the released configurations still rebuild their layouts. HWCFG_REVISION
-# sets the revision that HWCFG reads in the copy of the package and of the testbench.
+# The delivered levels build from rtl/ and tb/ with the patches of eco/ applied to a copy in their
+# build folder: the HWCFG register, and for revision 2 its clock merge. HWCFG_REVISION sets the
+# revision that HWCFG reads in the copy of the package and of the testbench.
 ifdef ECO_PATCHES
 ECO_SRC := build/$(CONFIG)/src
 SOURCES := eco-sources
@@ -156,38 +155,10 @@ global-route: repair
 detail-route: global-route
 	$(call layout_stage,10_routed,$(BUILD)/9_groute.odb $(ROUTE_SETUP),detail_route)
 
-ifndef ECO
 finish: detail-route
 	$(call layout_stage,11_final,$(BUILD)/10_routed.odb,finish)
 	$(call reports,11_final)
 	$(call summary,11_final)
-else
-
-# ECO
-# The final database of an ECO configuration is its base configuration's, rebuilt by the base's
-# own targets, with the ECO's cells added and their nets routed. The changed paths are timed in
-# every mode at SS and FF.
-ECO_CORNERS := slow fast
-finish: synth
-	$(MAKE) --no-print-directory finish CONFIG=$(BASE_CONFIG)
-	$(call stage,11_final,$(BASE_BUILD)/11_final.odb flow/eco.tcl $(SETUP), \
-	  BASE_BUILD=$(BASE_BUILD) HWCFG_REVISION=$(HWCFG_REVISION) $(call layout,flow/eco.tcl,$(BUILD)/11_final.log))
-	@grep -h "^eco: " $(BUILD)/eco.rpt
-	$(call stage,eco_reports,$(BUILD)/11_final.odb flow/report_eco.tcl $(MODE_SDC) $(SETUP), \
-	  $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(MODES),MODE=$(mode) CORNER=$(corner) \
-	    $(call layout,flow/report_eco.tcl,$(BUILD)/eco_$(mode)_$(corner).log) &&)) true)
-	@grep -h "^eco_" $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(MODES),$(BUILD)/eco_$(mode)_$(corner).rpt))
-	$(call reports,11_final)
-	$(call summary,11_final)
-
-# The layout with the ECO's cells marked, whole and around the cells.
-.PHONY: eco-picture
-eco-picture: finish
-	PICTURE_DEF=$(BUILD)/11_final.def PICTURE_PNG=$(BUILD)/eco.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/eco_picture.tcl > $(BUILD)/eco_picture.log 2>&1
-	convert $(BUILD)/eco.png -resize 900x -colors 32 -strip -define png:exclude-chunks=date,time doc/$(CONFIG).png
-	@ls -l $(BUILD)/eco*.png doc/$(CONFIG).png
-endif
 
 # The layout of a revision with its spare groups and its clock merge marked, whole and around the
 # merge.
@@ -249,25 +220,9 @@ ci-flow: global
 	$(call stage,checks,$(BUILD)/5_stitched.odb flow/check_flow.tcl $(SETUP), \
 	  $(call layout,flow/check_flow.tcl,$(BUILD)/checks.log))
 
-ifndef ECO
 equivalence: global
 	$(call stage,equivalence,$(RTL) $(BUILD)/5_stitched.functional.v tools/equivalence.yaml, \
 	  $(call equivalence,$(BUILD)/equivalence,$(BUILD)/5_stitched.functional.v,$(BUILD)/synth/stages))
-else
-
-# The patched RTL against the ECO's final netlist without its scan outputs, with the stages of
-# the patched synthesis, which names every register as the base synthesis does. It builds
-# nothing, so a planted fault can run it on a copy.
-EQUIVALENCE_NETLIST ?= $(BUILD)/11_final.functional.v
-equivalence: $(SOURCES)
-	@for input in $(EQUIVALENCE_NETLIST) $(BUILD)/synth/stages; do \
-	  test -e $$input || { echo "equivalence: no $$input"; exit 1; }; \
-	done
-	$(call stage,equivalence,$(RTL) $(EQUIVALENCE_NETLIST) tools/equivalence.yaml, \
-	  $(call equivalence,$(BUILD)/equivalence,$(EQUIVALENCE_NETLIST),$(BUILD)/synth/stages) \
-	  || { $(call equivalence_result,$(BUILD)/equivalence,equivalence); false; })
-	@$(call equivalence_result,$(BUILD)/equivalence,equivalence)
-endif
 
 # FINAL NETLIST EQUIVALENCE
 # The final netlist of the hand-off views against the stitched one, register by register. The
@@ -287,20 +242,11 @@ equivalence-final:
 	  $(call equivalence_final,$(BUILD)/equivalence_final,$(STITCHED_NETLIST),$(FINAL_NETLIST),equivalence-final))
 	@$(call equivalence_result,$(BUILD)/equivalence_final,equivalence-final)
 
-# An ECO configuration's early check reads the resynthesized patched netlist, which is not placed.
-ifndef ECO
 early: global
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_stitched.def
-else
-early: synth
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/synth/synth.v
-endif
 
 # The check reads whatever DEF it is given and builds nothing, so a planted fault can run it on a
 # copy of the build. CI runs the flow first.
-ifdef ECO
-CHECK_DEF ?= $(BUILD)/11_final.def
-endif
 CHECK_DEF ?= $(BUILD)/5_stitched.def
 check-floorplan:
 	@test -f $(CHECK_DEF) || { echo "check-floorplan: no $(CHECK_DEF)"; exit 1; }
@@ -348,10 +294,6 @@ bench-runs:
 # lengths and end flops in the stitcher's report. The kit models only the R flavor, and the L and
 # SL cells behave alike, so they are simulated from renamed copies. The clock gate's model comes
 # from sim/, as in the RTL simulation, so the kit's is dropped.
-ifdef ECO
-SCAN_NETLIST ?= $(VIEWS)/bbrx.v
-SCAN_REPORT ?= $(BASE_BUILD)/5_stitched.log
-endif
 SCAN_NETLIST ?= $(BUILD)/5_stitched.v
 SCAN_REPORT ?= $(BUILD)/5_stitched.log
 SCAN_OUT ?= $(BUILD)/scan
@@ -526,9 +468,6 @@ switch-fine: $(SOURCES)
 # Insertion delay, its split at the switch's merge gate, skew and the mode match at the port
 # registers, in both functional modes, one corner a session. CLOCK_PARASITICS is placement,
 # global_routing or, on a routed database, extracted.
-ifdef ECO
-CHECK_DB ?= $(BUILD)/11_final.odb
-endif
 CHECK_DB ?= $(BUILD)/7_cts.odb
 CLOCK_CORNERS ?= SS TT FF
 CLOCK_PARASITICS ?= placement
@@ -611,54 +550,6 @@ scan-enable:
 clock-edges:
 	$(call analysis,clock_edges,clock edges)
 
-# A REVISION BY METAL ALONE
-# The ECO's final database with another revision set by wires alone (flow/eco_metal.tcl), in a
-# folder of its own, then proved against the patched RTL with that revision (with the stages of
-# that RTL's synthesis as hints), and seen to differ from the patched RTL with the ECO's own
-# revision, so that the proof can tell the two apart.
-METAL_REVISION ?= 2
-METAL_OUT = $(BUILD)/metal_rev$(METAL_REVISION)
-METAL_RTL = $(patsubst $(ECO_SRC)/%,$(METAL_OUT)/%,$(RTL_FILES))
-.PHONY: metal-revision
-metal-revision: RTL = $(METAL_RTL)
-metal-revision: $(SOURCES)
-	@test -n "$(ECO)" || { echo "metal-revision: $(CONFIG) is not an ECO configuration"; exit 1; }
-	@test -f $(BUILD)/11_final.odb || { echo "metal-revision: no $(BUILD)/11_final.odb"; exit 1; }
-	rm -rf $(METAL_OUT) && mkdir -p $(METAL_OUT) && cp -r $(ECO_SRC)/rtl $(METAL_OUT)/
-	sed -i -E "s/(localparam logic \[3:0\] HWCFG_REVISION = )4'd$(HWCFG_REVISION);/\14'd$(METAL_REVISION);/" \
-	  $(METAL_OUT)/rtl/bbrx_pkg.sv
-	@grep -q "HWCFG_REVISION = 4'd$(METAL_REVISION);" $(METAL_OUT)/rtl/bbrx_pkg.sv \
-	  || { echo "metal-revision: the revision was not set in the copy of the package"; exit 1; }
-	mkdir -p $(METAL_OUT)/synth && TAPS=$(TAPS) $(call synthesize,$(METAL_OUT)/synth,constraints/flow.sdc,$(METAL_RTL)) \
-	  || { tail -5 $(METAL_OUT)/synth/synth.log; false; }
-	METAL_REVISION=$(METAL_REVISION) METAL_OUT=$(METAL_OUT) $(call layout,flow/eco_metal.tcl,$(METAL_OUT)/metal.log) \
-	  || { tail -5 $(METAL_OUT)/metal.log; false; }
-	@cat $(METAL_OUT)/metal.rpt
-	$(call equivalence,$(METAL_OUT)/equivalence,$(METAL_OUT)/metal.functional.v,$(METAL_OUT)/synth/stages) \
-	  || { $(call equivalence_result,$(METAL_OUT)/equivalence,metal-revision $(METAL_REVISION)); false; }
-	@$(call equivalence_result,$(METAL_OUT)/equivalence,metal-revision $(METAL_REVISION))
-	$(subst $(METAL_OUT)/rtl/,$(ECO_SRC)/rtl/,$(call equivalence,$(METAL_OUT)/equivalence_old,$(METAL_OUT)/metal.functional.v,$(BUILD)/synth/stages)) \
-	  || true; $(call equivalence_result,$(METAL_OUT)/equivalence_old,metal-revision against revision $(HWCFG_REVISION))
-	@python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
-	  sys.exit(0 if r["exit_code"] == 1 and r["comparison"]["differences_found"] > 0 else \
-	  "metal-revision: the proof against revision $(HWCFG_REVISION) did not find the change")' \
-	  $(METAL_OUT)/equivalence_old/report.json
-	@echo "metal-revision: revision $(METAL_REVISION) by metal alone proved, and told apart from revision $(HWCFG_REVISION)"
-
-# DRC WINDOWS OF THE ECO
-# The sign-off DRC deck checks a draw of the die's windows. This lists the windows that the ECO's
-# cells and its new and rerouted nets reach and fails unless the runs in DRC_RUNS (the sign-off
-# run and further draws, each with its own folder) placed every one of them.
-DRC_RUNS ?= $(SIGNOFF_OUT)
-.PHONY: eco-windows
-eco-windows:
-	@test -n "$(ECO)" || { echo "eco-windows: $(CONFIG) is not an ECO configuration"; exit 1; }
-	SHAPES=$(BUILD)/eco_shapes.tsv $(call check_database,flow/eco_shapes.tcl) > $(BUILD)/eco_shapes.log 2>&1 \
-	  || { tail -3 $(BUILD)/eco_shapes.log; false; }
-	@grep -h "^eco shapes" $(BUILD)/eco_shapes.log
-	python3 tests/drc/drc_windows.py $(DRC_RUNS) --layout $(BUILD) --def $(BUILD)/11_final.def --gds $(BUILD)/bbrx.gds \
-	  --touch $(BUILD)/eco_shapes.tsv
-
 # SLVT SHARE
 vt-check:
 	CHECK_DB=$(CHECK_DB) $(call check_database,flow/check_vt.tcl)
@@ -677,10 +568,9 @@ bench: $(SOURCES)
 
 # DESIGN DESCRIPTIONS
 # The description of every other configuration is that of bbrx with its correlator length and,
-# for an ECO configuration, its patched sources, written by designs/derive.py; the check fails if
+# for a delivered level, its patched sources, written by designs/derive.py; the check fails if
 # a committed file differs from what the script writes.
 DERIVED := bbrx24:24 bbrx_eco1:16:build/bbrx_eco1/src:rtl/bbrx_revision_bit.sv \
-  bbrx24_eco1:24:build/bbrx24_eco1/src:rtl/bbrx_revision_bit.sv \
   bbrx24_rev2:24:build/bbrx24_rev2/src:rtl/bbrx_revision_bit.sv
 .PHONY: designs designs-check
 designs:
@@ -702,17 +592,16 @@ designs-check:
 
 # TEST
 # What continuous integration runs: each step is reported, and a failed step fails the test.
-# bbrx gets every step. bbrx24 gets its lock, design description and bench, and its flow through
-# global placement with the early sign-off, the floorplan check and the equivalence proof. The
-# ECO levels get their lock, design description and bench on the patched sources, and the early
-# sign-off on the resynthesized patched netlist. Revision 2 of bbrx24 gets the steps of bbrx24
-# on its own sources and floorplan. The mutants, coverage and four-state runs of the other
-# configurations, and the layouts past global placement, are left to their make signoff. The
-# groups run side by side to keep the test near 20 minutes; each writes its own log.
+# bbrx gets every step. bbrx24 and the two delivered levels, bbrx_eco1 and bbrx24_rev2, get their
+# lock, design description and bench, on their patched sources where they have them, and their
+# flow through global placement with the early sign-off, the floorplan check and the equivalence
+# proof. The mutants, coverage and four-state runs of the other configurations, and the layouts
+# past global placement, are left to their make signoff. The groups run side by side to keep the
+# test near 20 minutes; each writes its own log.
 TEST_GROUPS := base derivative eco revision
 TEST_STEPS_base := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check
 TEST_STEPS_derivative := bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
-TEST_STEPS_eco := bench:bbrx_eco1 early:bbrx_eco1 bench:bbrx24_eco1 early:bbrx24_eco1
+TEST_STEPS_eco := bench:bbrx_eco1 ci-flow:bbrx_eco1 equivalence:bbrx_eco1 early:bbrx_eco1 check-floorplan:bbrx_eco1
 TEST_STEPS_revision := bench:bbrx24_rev2 ci-flow:bbrx24_rev2 equivalence:bbrx24_rev2 early:bbrx24_rev2 \
   check-floorplan:bbrx24_rev2
 TEST_OUT := build/test
@@ -751,14 +640,13 @@ $(addprefix test-,$(TEST_GROUPS)): test-%:
 # the stitched netlist and again on the final one, with the hold buffers that repair put into
 # the chains.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A configuration adds its own last steps in
-# SIGNOFF_EXTRA, and one that keeps another's footprint builds that one's layout first
-# (FOOTPRINT_CONFIG), which the frozen check reads.
+# SIGNOFF_EXTRA, and one that keeps another's footprint builds that one's floorplan and stitched
+# placement first (FOOTPRINT_CONFIG), whose DEF the frozen check reads.
 SIGNOFF_FLAGS ?=
 SIGNOFF_EXTRA ?=
 .PHONY: signoff
-ifndef ECO
 signoff: gds power-sources routed-picture views equivalence
-	$(if $(FOOTPRINT_CONFIG),$(MAKE) --no-print-directory finish CONFIG=$(FOOTPRINT_CONFIG))
+	$(if $(FOOTPRINT_CONFIG),$(MAKE) --no-print-directory global CONFIG=$(FOOTPRINT_CONFIG))
 	$(MAKE) --no-print-directory switch-delays
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory equivalence-final
@@ -771,22 +659,6 @@ signoff: gds power-sources routed-picture views equivalence
 	$(MAKE) --no-print-directory reset-check
 	$(MAKE) --no-print-directory bench-runs
 	$(foreach target,$(SIGNOFF_EXTRA),$(MAKE) --no-print-directory $(target) &&) true
-else
-
-# An ECO configuration proves the patched RTL against its final netlist in one step, and its
-# scan shift runs on the final netlist against the base's chains, which the ECO keeps.
-signoff: gds routed-picture eco-picture views
-	$(MAKE) --no-print-directory equivalence
-	$(MAKE) --no-print-directory switch-delays
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory paths
-	$(MAKE) --no-print-directory scan-check
-	$(MAKE) --no-print-directory clock-check CLOCK_PARASITICS=extracted
-	$(MAKE) --no-print-directory vt-check
-	$(MAKE) --no-print-directory check-floorplan
-	$(MAKE) --no-print-directory reset-check
-	$(MAKE) --no-print-directory bench-runs
-endif
 
 clean:
 	rm -rf $(BUILD)

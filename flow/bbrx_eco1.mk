@@ -1,17 +1,19 @@
-# bbrx_eco1: ECO 1 (the HWCFG register) on the released layout of bbrx.
+# bbrx_eco1: bbrx with the HWCFG register in its base layers, on the footprint of bbrx.
 include flow/bbrx.mk
-BASE_CONFIG := bbrx
-BASE_BUILD := $(BUILD)
 
-# ECO
-# The patches of eco/ on a copy of the released RTL and testbench; the revision that HWCFG reads.
-ECO := eco1
-ECO_PATCHES := eco/hwcfg_rtl.patch eco/hwcfg_tb.patch
+# SOURCES
+# ECO 1's patches with revision 1, and testbench neighbours that drive as late as a neighbour
+# balanced to the port-register latency may (runs/bbrx24_rev2).
+ECO_PATCHES := eco/hwcfg_rtl.patch eco/hwcfg_tb.patch eco/rev2_neighbour_drive.patch
 ECO_ADDED := rtl/bbrx_revision_bit.sv
 HWCFG_REVISION := 1
 
 DESIGN := designs/bbrx_eco1.json
 SIGNOFF_CONFIG := signoff/bbrx_eco1.toml
+
+# SIGN-OFF
+# The floorplan of bbrx for the frozen footprint check.
+FOOTPRINT_CONFIG := bbrx
 
 # Build folders.
 BUILD := build/bbrx_eco1/flow

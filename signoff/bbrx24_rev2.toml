@@ -10,7 +10,7 @@ gds = "build/bbrx24_rev2/flow/bbrx.gds"
 # The revision takes the place of bbrx24_eco1 in the chip, so its ports, pins, pin order and
 # outline are those of bbrx24's final layout.
 [frozen]
-start = "build/bbrx24/flow/11_final.def"
+start = "build/bbrx24/flow/5_stitched.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision 2 is a new layout of bbrx24 that drops into the chip in place of release 1.2's bbrx24_eco1, so it keeps bbrx24's ports, pin shapes and places, pin order and outline"
 

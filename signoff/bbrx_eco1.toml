@@ -6,40 +6,12 @@ synth = "build/bbrx_eco1/flow/synth/synth.v"
 def = "build/bbrx_eco1/flow/11_final.def"
 gds = "build/bbrx_eco1/flow/bbrx.gds"
 
-# ECO
-# The ECO starts from the final database of bbrx and may only add cells and route their nets.
+# FOOTPRINT
+# The level keeps the ports, pins, pin order and outline of bbrx, as the layout of release 1.2 did.
 [frozen]
-start = "build/flow/11_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "ECO 1 adds the HWCFG register to the released layout of bbrx; the ports, pins, outline, clock tree and the place of every start cell stay as released"
-
-# ECO FIGURES
-# No start cell may be removed, moved or resized.
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The patch adds 5 decoder gates, 1 OR2 for TAPS (bit 4), 4 AO21 for the revision and
-# 4 tie-cell pairs. The check counts the cells with a signal on them: 14, without the 4 tie
-# cells whose outputs stay open for a later metal change.
-[[goal]]
-figure = "cells_added"
-max = 14
-
-# The 12 register outputs that the decoder reads (data_valid, data_write, data_addr[11:2]),
-# the 5 nets that fed the changed port buffers, and 14 new nets: 4 inside the decoder, the
-# decoded read, 5 gate outputs and 4 revision bits.
-[[goal]]
-figure = "nets_rerouted"
-max = 31
+start = "build/flow/5_stitched.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "bbrx_eco1 is a new layout of bbrx with HWCFG in its base layers that drops into the chip in place of release 1.2's bbrx_eco1, so it keeps bbrx's ports, pin shapes and places, pin order and outline"
 
 # MODES
 [[mode]]
@@ -85,15 +57,15 @@ workload = "test=workload"
 # the build that the fault gets, so the same command passes on a clean copy and fails here.
 [[fault]]
 name = "turned_bank"
-needs = ["build/bbrx_eco1/flow/11_final.def"]
-build = "tclsh tests/cases/turn_macro.tcl build/bbrx_eco1/flow/11_final.def build/bbrx_eco1/flow/11_final.def"
+needs = ["build/bbrx_eco1/flow/5_stitched.def"]
+build = "tclsh tests/cases/turn_macro.tcl build/bbrx_eco1/flow/5_stitched.def build/bbrx_eco1/flow/5_stitched.def"
 command = "make check-floorplan CONFIG=bbrx_eco1"
 says = "not N or FN"
 
 [[fault]]
 name = "moved_pin"
-needs = ["build/bbrx_eco1/flow/11_final.def"]
-build = "tclsh tests/cases/move_pin.tcl build/bbrx_eco1/flow/11_final.def build/bbrx_eco1/flow/11_final.def"
+needs = ["build/bbrx_eco1/flow/5_stitched.def"]
+build = "tclsh tests/cases/move_pin.tcl build/bbrx_eco1/flow/5_stitched.def build/bbrx_eco1/flow/5_stitched.def"
 command = "make check-floorplan CONFIG=bbrx_eco1"
 says = "not the west edge"
 
@@ -111,31 +83,31 @@ says = "quiet check: wl_quiet"
 
 [[fault]]
 name = "cut_scan_chain"
-needs = ["build/bbrx_eco1/views/bbrx.v", "build/flow/5_stitched.log"]
-build = "make scan-fault FAULT=cut CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_scan_cut.v build/bbrx_eco1/views/bbrx.v"
+needs = ["build/bbrx_eco1/flow/5_stitched.v", "build/bbrx_eco1/flow/5_stitched.log"]
+build = "make scan-fault FAULT=cut CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_scan_cut.v build/bbrx_eco1/flow/5_stitched.v"
 command = "make scan-check CONFIG=bbrx_eco1"
 says = "SCAN FAIL"
 
 [[fault]]
 name = "delayed_wlan_branch"
-needs = ["build/bbrx_eco1/flow/11_final.odb"]
-build = "make clock-fault FAULT=branch CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_clock_branch.odb build/bbrx_eco1/flow/11_final.odb"
+needs = ["build/bbrx_eco1/flow/7_cts.odb"]
+build = "make clock-fault FAULT=branch CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_clock_branch.odb build/bbrx_eco1/flow/7_cts.odb"
 command = "make clock-check CLOCK_CORNERS=SS CONFIG=bbrx_eco1"
 says = "MISS:"
 
 [[fault]]
 name = "slvt_over_share"
-needs = ["build/bbrx_eco1/flow/11_final.odb"]
-build = "make vt-fault FAULT=share CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_vt_share.odb build/bbrx_eco1/flow/11_final.odb"
+needs = ["build/bbrx_eco1/flow/7_cts.odb"]
+build = "make vt-fault FAULT=share CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_vt_share.odb build/bbrx_eco1/flow/7_cts.odb"
 command = "make vt-check CONFIG=bbrx_eco1"
 says = "MISS: SLVT"
 
 [[fault]]
 name = "final_gate_swapped"
-needs = ["build/bbrx_eco1/flow/11_final.functional.v", "build/bbrx_eco1/flow/synth/stages"]
-build = "tclsh tests/cases/swap_gate.tcl build/bbrx_eco1/flow/11_final.functional.v build/bbrx_eco1/flow/11_final.functional.v"
-command = "make equivalence CONFIG=bbrx_eco1"
-says = "equivalence: FAIL"
+needs = ["build/bbrx_eco1/views/bbrx.v", "build/bbrx_eco1/flow/5_stitched.v"]
+build = "tclsh tests/cases/swap_gate.tcl build/bbrx_eco1/views/bbrx.v build/bbrx_eco1/views/bbrx.v"
+command = "make equivalence-final CONFIG=bbrx_eco1"
+says = "equivalence-final: FAIL"
 
 [[fault]]
 name = "late_operation_inputs"

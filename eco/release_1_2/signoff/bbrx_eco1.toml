@@ -1,0 +1,207 @@
+include = ["signoff/bbrx.limits.toml", "signoff/bbrx.power.toml"]
+design = "designs/bbrx_eco1.json"
+
+[files]
+synth = "build/bbrx_eco1/flow/synth/synth.v"
+def = "build/bbrx_eco1/flow/11_final.def"
+gds = "build/bbrx_eco1/flow/bbrx.gds"
+
+# ECO
+# The ECO starts from the final database of bbrx and may only add cells and route their nets.
+[frozen]
+start = "build/flow/11_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "ECO 1 adds the HWCFG register to the released layout of bbrx; the ports, pins, outline, clock tree and the place of every start cell stay as released"
+
+# ECO FIGURES
+# No start cell may be removed, moved or resized.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch adds 5 decoder gates, 1 OR2 for TAPS (bit 4), 4 AO21 for the revision and
+# 4 tie-cell pairs. The check counts the cells with a signal on them: 14, without the 4 tie
+# cells whose outputs stay open for a later metal change.
+[[goal]]
+figure = "cells_added"
+max = 14
+
+# The 12 register outputs that the decoder reads (data_valid, data_write, data_addr[11:2]),
+# the 5 nets that fed the changed port buffers, and 14 new nets: 4 inside the decoder, the
+# decoded read, 5 gate outputs and 4 revision bits.
+[[goal]]
+figure = "nets_rerouted"
+max = 31
+
+# MODES
+[[mode]]
+name = "wlan"
+sdc = ["constraints/wlan.sdc"]
+
+[[mode]]
+name = "cellular"
+sdc = ["constraints/cellular.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_256x32"
+
+# The kit's model of the register file has other ports than its views.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hsize", "haddr[0]", "haddr[1]", "htrans[0]"]
+reason = "every transfer is a whole word, so the size, the byte address and the BUSY/NONSEQ distinction are not decoded"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# FAULTS
+# Each fault writes its bad input over the one that the check reads by default, in the copy of
+# the build that the fault gets, so the same command passes on a clean copy and fails here.
+[[fault]]
+name = "turned_bank"
+needs = ["build/bbrx_eco1/flow/11_final.def"]
+build = "tclsh tests/cases/turn_macro.tcl build/bbrx_eco1/flow/11_final.def build/bbrx_eco1/flow/11_final.def"
+command = "make check-floorplan CONFIG=bbrx_eco1"
+says = "not N or FN"
+
+[[fault]]
+name = "moved_pin"
+needs = ["build/bbrx_eco1/flow/11_final.def"]
+build = "tclsh tests/cases/move_pin.tcl build/bbrx_eco1/flow/11_final.def build/bbrx_eco1/flow/11_final.def"
+command = "make check-floorplan CONFIG=bbrx_eco1"
+says = "not the west edge"
+
+[[fault]]
+name = "symbol_queue_without_reset"
+patch = "tests/cases/symout_no_reset.patch"
+command = "make reset-check CONFIG=bbrx_eco1"
+says = "RESET FAIL"
+
+[[fault]]
+name = "switch_count_kept_while_shut"
+patch = "tests/cases/switch_shut_count.patch"
+command = "make bench-run TEST=switch CONFIG=bbrx_eco1"
+says = "quiet check: wl_quiet"
+
+[[fault]]
+name = "cut_scan_chain"
+needs = ["build/bbrx_eco1/views/bbrx.v", "build/flow/5_stitched.log"]
+build = "make scan-fault FAULT=cut CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_scan_cut.v build/bbrx_eco1/views/bbrx.v"
+command = "make scan-check CONFIG=bbrx_eco1"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "delayed_wlan_branch"
+needs = ["build/bbrx_eco1/flow/11_final.odb"]
+build = "make clock-fault FAULT=branch CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_clock_branch.odb build/bbrx_eco1/flow/11_final.odb"
+command = "make clock-check CLOCK_CORNERS=SS CONFIG=bbrx_eco1"
+says = "MISS:"
+
+[[fault]]
+name = "slvt_over_share"
+needs = ["build/bbrx_eco1/flow/11_final.odb"]
+build = "make vt-fault FAULT=share CONFIG=bbrx_eco1 && cp build/bbrx_eco1/flow/fault_vt_share.odb build/bbrx_eco1/flow/11_final.odb"
+command = "make vt-check CONFIG=bbrx_eco1"
+says = "MISS: SLVT"
+
+[[fault]]
+name = "final_gate_swapped"
+needs = ["build/bbrx_eco1/flow/11_final.functional.v", "build/bbrx_eco1/flow/synth/stages"]
+build = "tclsh tests/cases/swap_gate.tcl build/bbrx_eco1/flow/11_final.functional.v build/bbrx_eco1/flow/11_final.functional.v"
+command = "make equivalence CONFIG=bbrx_eco1"
+says = "equivalence: FAIL"
+
+[[fault]]
+name = "late_operation_inputs"
+needs = ["build/bbrx_eco1/flow/11_final.odb"]
+patch = "tests/cases/late_operation_inputs.patch"
+command = "make paths CONFIG=bbrx_eco1"
+says = "VIOLATED"
+
+[[fault]]
+name = "late_wlan_gate_enable"
+needs = ["build/bbrx_eco1/switch/bbrx_slow.sdf", "build/bbrx_eco1/views/bbrx.v", "build/bbrx_eco1/views/bbrx.spef", "build/bbrx_eco1/flow/11_final.odb"]
+build = "make switch-fault CONFIG=bbrx_eco1"
+command = "make switch-delays SWITCH_CORNERS=slow SWITCH_RUN=build/bbrx_eco1/switch/fault CONFIG=bbrx_eco1"
+says = "DELAYS ERROR"
+
+# The RTL patch with HWCFG reading TAPS - 1: the bench's read-back of HWCFG must catch it.
+[[fault]]
+name = "hwcfg_wrong_taps"
+patch = "tests/cases/hwcfg_wrong_taps.patch"
+command = "make bench-run TEST=random_ops CONFIG=bbrx_eco1"
+says = "HWCFG: register 04c reads"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "bbrx_trig"
+text = ["end else if (cmd_arm) begin"]
+reason = "the enclosing condition requires an arm or a stop, so the else arm of the arm test is never taken"
+
+[[coverage.exclude]]
+module = "bbrx_mf_square"
+text = ["magnitude <= |total[MAG_W-1:32] ? 32'hFFFF_FFFF : total[31:0];"]
+reason = "at TAPS 16 a three-segment dwell sum is at most 49,152 in I and Q, whose magnitude squared stays below 2^32; saturation needs TAPS of 22 or more"
+
+[[coverage.exclude]]
+module = "bbrx_ingest"
+text = ["default: begin"]
+reason = "the two unused codes of write_state can only come from its power-up value, which no reset-free simulation from zeros produces"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.u_capture.status_toggle", "u_ahb.u_load.update_ack", "u_ahb.u_status.status_ack", "u_ahb.u_update.update_request", "u_clkctl.u_switch.applied", "u_clkctl.u_switch.cl_keep", "u_clkctl.u_switch.cl_on", "u_clkctl.u_switch.wl_keep", "u_clkctl.u_switch.wl_on", "u_ingest.acknowledge", "u_ingest.opened", "u_ingest.overflow_acknowledge", "u_ingest.overflow_flag", "u_ingest.read_binary[6]", "u_ingest.read_gray_low", "u_ingest.write_binary[6]", "u_ingest.write_gray_low", "u_ingest.write_state[2]"]
+reason = "two-stage synchronizers: the update and status handshakes, the applied select and the branch states of the clock switch, and the FIFO's Gray pointers, flags and reset handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_clkctl.u_reset_core.stage2", "u_clkctl.branch_run"]
+reason = "the asynchronous core reset is released through a synchronizer in every domain, and its released copy is seen by the sample and bus sides through synchronizers. The switch branches are released through their own synchronizers from branch_run, which follows the bus-side copy by one hclk edge and is cleared at once by the core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_regs.cfg_thr1", "u_ahb.u_regs.cfg_thr2", "u_ahb.u_regs.cfg_window", "u_ahb.u_regs.cfg_write_mode", "u_ahb.u_regs.cfg_store_antenna", "u_ahb.u_regs.cfg_last_row", "u_ahb.u_regs.cfg_delay", "u_ahb.u_regs.cfg_base_row", "u_ahb.u_regs.cfg_dwell_segments", "u_ahb.u_regs.cfg_pass_count", "u_ahb.u_regs.cfg_antenna", "u_ahb.u_regs.g_code[*].word0", "u_ahb.u_regs.g_code[*].word1", "u_ahb.u_update.update_command"]
+reason = "configuration registers are held with wait states while an update is pending, and the core copies load on cfg_load, which follows the update request's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.u_capture.hold_sync_index", "u_ahb.u_capture.hold_rows", "u_ahb.u_capture.hold_peak_mag", "u_ahb.u_capture.hold_peak_info", "u_ahb.u_capture.hold_passes", "u_ahb.u_capture.hold_flags", "u_ahb.u_capture.hold_cuts"]
+reason = "the status holding register is held until the bus side acknowledges, and the bus copy loads when the status toggle's synchronizer shows a change"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clkctl.u_switch.cl_count", "u_clkctl.u_switch.u_sel_cl.stage2", "u_clkctl.u_switch.wl_count", "u_clkctl.u_switch.u_sel_wl.stage2"]
+to = ["u_opif.op_ready_q", "u_symout.sym_valid_q"]
+reason = "each half of the quiet signal comes from one synthesizer branch. The testbench's quiet port checker asserts that a half changes only at an edge that its own gate passes to clk_core or while clk_core is stopped (quiet_wl_edge, quiet_cl_edge), and that the half of a shut branch holds still between clk_core edges of the other branch (quiet_wl_shut, quiet_cl_shut). They hold in all eleven bench runs in four-state simulation (make bench-run TEST=NAME) and fail on the planted fault switch_count_kept_while_shut"
+
+[[allow]]
+what = "unread_input"
+names = ["op_data[16]", "op_data[17]", "op_data[18]", "op_data[19]"]
+reason = "immediate bits 19 to 16 of the operation word are used by no operation"

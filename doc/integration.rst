@@ -288,16 +288,20 @@ All resets are asserted low.
 At power-on:
 
 1. Assert ``hresetn`` and ``core_rst_n`` together for at least 3 ``hclk``
-   cycles, with ``hclk`` running. This is the only way the block's clock
-   selection returns to ``clk_wl``.
+   cycles, with ``hclk`` running, and with ``clk_wl`` and ``clk_cl`` both
+   running, at least two cycles each while ``core_rst_n`` is low, since each
+   switch branch is reset by its own clock. This returns the block's clock
+   selection to ``clk_wl``.
 2. Assert ``smp_rst_n`` for at least 4 ``clk_smp`` cycles, with ``clk_smp``
    running.
-3. Release the resets in any order, with ``clk_wl`` running for the release
-   of ``core_rst_n``.
+3. Release the resets in any order, with ``hclk`` and ``clk_wl`` running for
+   the release of ``core_rst_n``.
 4. ``op_ready`` rises once the configuration update that starts by itself
    after the resets has landed. The sequencer waits for it.
 
-A reset of one domain alone keeps the clock selection. After ``hresetn``
+A reset of one domain alone keeps the clock selection. A core reset inside
+a long ``hresetn`` may return it to ``clk_wl``, by the rule in *BBRX
+interface*, section Resets, and ``clk_core`` restarts cleanly either way. After ``hresetn``
 alone ``CLKSEL`` reads 0 while ``CLKSTAT`` bit 0 still gives the applied
 source, and the trigger and store unit are stopped. The full rules are in
 *BBRX interface*, section Resets.

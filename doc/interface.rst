@@ -208,6 +208,9 @@ accumulators A0 and A1. ``a`` and ``b`` below are the values of ``srca`` and
      - RELEASE
      - released rows = imm[15:0]
 
+Bits that an operation does not name are ignored, such as the upper
+immediate bits of WAIT, SYM, SHIFT, BCAST, BFLY and ACCRD.
+
 The product ``p`` is the signed 8-bit by signed 8-bit product, sign-extended
 to 24 bits, of the low byte of ``a`` (high byte when func bit 1 is set) and
 the low byte of ``b`` (high byte when func bit 2 is set).
@@ -247,8 +250,8 @@ Other holds:
 - A LOAD from an odd halfword offset (addr bit 0 set) reads nine words, two of
   them from one bank. When the lower of those two words is held in the carry
   register (it was the upper one of the previous load, so the load is one row,
-  16 halfwords, above it), the load takes one cycle. Otherwise the next memory
-  operation issues one cycle later. Every memory write, by a STORE or by the
+  16 halfwords, above it), the load takes one cycle. Otherwise a memory
+  operation in the next cycle is held for one cycle. Every memory write, by a STORE or by the
   store unit, clears the carry register.
 - WAIT holds every later operation until its condition holds.
 - SYM is held until the symbol queue (16 words) has room for all its words.
@@ -268,8 +271,9 @@ AHB-Lite registers
 
 Transfers are 32 bits wide. ``hsize`` is not decoded and every write replaces
 the whole register. Reads and writes complete with no wait state, except as
-said below. Addresses not listed read as zero and ignore writes. Reset values
-apply on ``hresetn``.
+said below. Addresses not listed read as zero and ignore writes. Bits outside
+the named fields read as zero and ignore writes. CTRL and UPDATE read as
+zero. Reset values apply on ``hresetn``.
 
 .. list-table::
    :header-rows: 1
@@ -293,7 +297,8 @@ apply on ``hresetn``.
      - CLKSTAT
      - RO
      -
-     - [0] applied source, [1] switch busy, [2] core in reset,
+     - [0] applied source, [1] switch busy, also high from a core reset
+       until the core runs on the applied source again, [2] core in reset,
        [3] configuration update pending
    * - 0x010
      - MFCTRL
@@ -343,7 +348,8 @@ apply on ``hresetn``.
      - RO, core
      -
      - [3:2] trigger state (0 idle, 1 searching, 2 window open, 3 synced),
-       [4] delay line filled, [5] storing, [8] overflow, [9] overrun,
+       [4] delay line filled, [5] storing, from the first stored sample
+       until an arm or a stop, [8] overflow, [9] overrun,
        [10] late
    * - 0x034
      - PEAKMAG
@@ -381,9 +387,8 @@ apply on ``hresetn``.
      - HWCFG
      - RO
      - 0x00000110, 0x00000118 or 0x00000218
-     - [7:0] ``TAPS``, [11:8] revision: 1 after ECO 1 (levels ``bbrx_eco1``
-       and ``bbrx24_eco1``), 2 in revision 2 (``bbrx24_rev2``); 0x04C reads
-       zero in release 1.1
+     - [7:0] ``TAPS``, [11:8] revision: 1 in ``bbrx_eco1``, 2 in
+       ``bbrx24_rev2``. 0x04C reads zero in ``bbrx`` and ``bbrx24``
    * - 0x100 to 0x110
      - CODE0
      - RW
@@ -432,7 +437,8 @@ section AHB slave and crossings).
 The registers marked core are copies of core state. They are refreshed
 continuously through a holding register and lag the core by a few ``hclk``
 cycles. A read of one of them while the core is in reset (CLKSTAT bit 2) gets
-a two-cycle ERROR response.
+a two-cycle ERROR response. A core reset clears PEAKMAG, PEAKINFO, SYNCIDX,
+ROWS, PASSES and CUTS.
 
 Configuration update
 ~~~~~~~~~~~~~~~~~~~~
@@ -440,7 +446,10 @@ Configuration update
 The core works on its own copy of MFCTRL, THR1, THR2, WINDOW, DELAY, STORECFG
 and the codes. A write to UPDATE or CTRL starts an update. The core then takes
 all of them, and the command of a CTRL write, at one ``clk_core`` edge.
-CLKSTAT bit 3 is high until the core has acknowledged. A write to any of
+CLKSTAT bit 3 is high until the core has acknowledged. Within a sample
+interval the antenna selects and the pass count apply from the next pass,
+THR1 from the next result, THR2 from the next window close and the codes from
+the next interval. A write to any of
 these registers or to CTRL or UPDATE while an update is pending is held with
 wait states until it ends, so the core never takes a half-written set.
 
@@ -456,7 +465,9 @@ Commands:
 - arm clears the sticky flags, the committed rows and the released rows,
   stops the store unit and starts a search;
 - stop returns the trigger to idle and stops the store unit;
-- arm and stop written together act as stop.
+- arm and stop written together act as stop;
+- a CTRL write with neither bit loads the set with no command, and the trigger
+  and store unit go on.
 
 An arm clears PEAKMAG and PEAKINFO, and a stop keeps them. SYNCIDX keeps the
 last sync index through both.
@@ -512,7 +523,8 @@ the trigger as a dwell result with sample index s + 4·TAPS·(S-1) and code
 phase TAPS·(S-1), and the accumulator is free again. If the pass that it
 needs does not run (a cut, or P too small), the accumulator is freed without
 a result. S is read at each segment, so a dwell that is running when S is
-lowered ends at its next segment.
+lowered ends at its next segment, which adds its pass and sends the result
+with that segment's sample index and code phase.
 
 The accumulated sum has a magnitude of at most 3 x ``TAPS`` x 1,024, so only
 a three-segment dwell at 22 taps or more can saturate. At 24 taps one does
@@ -531,16 +543,27 @@ it is strictly greater. After the last result of interval s0 + W - 1 the peak
 is compared with THR2: when it is greater or equal, the state becomes synced
 and the sync index is peak index - 4·code phase (mod 65536); otherwise the
 trigger searches again, from the next result on. A restart of the delay line
-(see above) closes an open window without a sync. Results that reach the
-trigger in the cycle of an arm or a stop are dropped.
+(see above) closes an open window without a sync. A dwell result comes in the
+cycle of the pass that adds its last segment.
+
+A window's peak starts with the result that opens it. PEAKMAG and PEAKINFO
+keep the peak of the last window until the next one opens or an arm.
+
+Results that reach the trigger in the cycle that ends at the ``clk_core`` edge
+taking an arm or a stop, and in the cycle before it, are dropped. A window
+that the results of the earlier cycle would close therefore ends without a
+sync.
 
 Store unit
 ~~~~~~~~~~
 
 On a sync the store unit begins with the sample whose index is sync index +
 DELAY. If that sample has already entered the line, the late flag is set and
-storing begins with the next sample. A delay of W + 4·P + 8 or more is never
-late while the FIFO is not backed up.
+storing begins with the next sample. The unit counts the samples that enter
+after the sync index without wrapping, so the rule holds for every DELAY from
+0 to 65,535 and every WINDOW, also when the sync comes more than 65,535
+samples after the sync index. A delay of W + 4·P + 8 or more is never late
+while the FIFO is not backed up.
 
 From the first stored sample on, with n counting samples from it:
 
@@ -561,12 +584,15 @@ From the first stored sample on, with n counting samples from it:
      - antenna STORECFG[4]
 
 A word is {Q, I}, each sign-extended to 16 bits, with I in bits [15:0]. Eight
-words make a row. Row j after the arm goes to memory row first + (j mod rows),
+words make a row. Row j after the arm goes to memory row (first + (j mod
+rows)) mod 256,
 as word k of that row in bank k (word address 8·row + k). Committed rows
 (ROWS) counts rows written. A row that is written while committed rows -
 released rows (mod 65536) is already equal to or above the region's row
 count sets the sticky overrun flag, and is written all the same. The store
-unit stops on an arm or a stop command; a part-filled row is then dropped.
+unit stops on an arm or a stop command; a part-filled row is then dropped. A
+full row that still waits for a memory cycle is written after a stop and
+dropped by an arm.
 
 A row is written in a cycle in which no memory operation uses the banks. A
 load issued after WAIT has seen the row counted sees the row's data. A load
@@ -620,8 +646,8 @@ Resets
      - Resets
      - Keeps
    * - ``core_rst_n``
-     - core logic, the switch branches (both off), the core side of the FIFO
-       and, through it, the sample side
+     - core logic, the switch branches (both off, each at an edge of its own
+       clock), the core side of the FIFO and, through it, the sample side
      - register file, applied source, vector memory
    * - ``hresetn``
      - register file, AHB slave
@@ -630,7 +656,8 @@ Resets
    * - ``smp_rst_n``
      - sample side of the FIFO and, through it, the core side
      - everything else
-   * - ``hresetn`` and ``core_rst_n`` together for at least 3 ``hclk`` cycles
+   * - ``hresetn`` low at three ``hclk`` edges in a row at which the core
+       reset is also seen low (below)
      - all of the above, and the applied source returns to ``clk_wl``
      -
 
@@ -648,6 +675,18 @@ Resets
 - The applied source has no reset of its own because it must survive a core
   reset: the source comes back through a normal switch when the core reset
   ends.
+- The ``hclk`` side sees the core reset through a synchronizer, whose output
+  falls with ``core_rst_n`` and rises at the second ``hclk`` edge after
+  ``core_rst_n`` rises. The applied source returns to ``clk_wl`` when
+  ``hresetn`` is low at three ``hclk`` edges in a row at which that output is
+  also low. A core reset that spans one ``hclk`` edge inside a long
+  ``hresetn`` can therefore return the source, and the power-on reset of the
+  integration notes always does. Otherwise the source is kept.
+- The switch branches leave the core reset at the third ``hclk`` edge after
+  ``core_rst_n`` rises, and then after two edges of their own clocks, so the
+  applied source has settled before either branch restarts and ``clk_core``
+  keeps its phases of 454.5 ps or more. ``hclk`` must run for the core to
+  leave reset.
 
 Requests that meet
 ------------------
@@ -660,13 +699,17 @@ Requests that meet
    * - store-unit row and memory operation in one cycle
      - the operation goes first; the row waits for a free cycle, at most 8
    * - AHB write of configuration and the core's use of it
-     - the core uses the old set until the update lands, then the new one
+     - the core uses the old set until the update lands, then the new one (the
+       codes from the next interval)
    * - select write during a switch
      - kept and taken when the switch is idle
    * - two select writes during one switch
      - the last one is kept
    * - core reset during a switch
      - both branches off; the applied source comes up when it ends
+   * - core reset and ``hresetn`` overlapping
+     - the applied source returns to ``clk_wl`` or is kept, by the rule in
+       Resets; ``clk_core`` restarts without a short phase either way
    * - ``hresetn`` during a switch
      - the switch completes; the request register returns to 0 but no switch
        starts until CLKSEL is written again

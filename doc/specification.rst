@@ -314,7 +314,12 @@ On sync the trigger gives a code-aligned sync index, the peak index less four
 times the code phase. A code of ``TAPS`` + 49 chips peaks in several passes,
 and pass p peaks 4p samples after pass 0, so a delay counted from the raw peak
 index would move the stored block by up to 196 samples (pass 49) with
-whichever pass won. The rules are in *BBRX interface*, section Trigger.
+whichever pass won. The trigger also gives its lag, the samples from the sync
+index to the interval that closed the window, in 17 bits. The first threshold
+is tested as results arrive, so the candidates registered in the cycle of an
+arm or a stop, tested with the old THR1, are dropped, as are the candidates
+of the cycle before, which the load takes the place of. The rules are in
+*BBRX interface*, section Trigger.
 
 Store unit
 ~~~~~~~~~~
@@ -325,7 +330,11 @@ modes (cellular, WLAN low rate, WLAN high rate), as the store unit of the
 reference paper does (section III). Words gather into a row of eight, and a
 whole row is written in one cycle that the datapath leaves free of memory
 access. When no free cycle comes within 8 cycles, the store unit forces a
-one-cycle hold on the next memory operation.
+one-cycle hold on the next memory operation. The unit finds its first sample
+by counting, in 17 bits, the samples that have entered since the sync index,
+starting from the trigger's lag. The sync can come up to 65,534 intervals
+plus four times the code phase after the sync index, so a 16-bit comparison
+of indices would misjudge delays and windows above 32,767.
 
 The fastest mode fills a row in 16 sample intervals (400 core cycles), so one
 waiting row and one filling row are enough. The committed-row count is a
@@ -528,10 +537,14 @@ A reset of one domain alone does the following.
      - Both switch branches turn off in their own domains, so ``clk_core``
        stops. ``op_ready`` and ``sym_valid`` fall as the reset is asserted,
        without a clock. The FIFO's core side is reset and holds the sample
-       side empty, and no samples are taken. When the reset ends, the applied
-       source comes back through the normal sequence, the synchronous resets
-       act on the first core edges, and a configuration update starts by
-       itself. ``op_ready`` and the trigger wait for that update. The register
+       side empty, and no samples are taken. When the reset ends, its
+       ``hclk`` copy (``core_run_hclk``) rises after two ``hclk`` edges and
+       ``branch_run`` one edge later, and only then are the branches released
+       by their own synchronizers. The applied select can change at a
+       power-on only while ``core_run_hclk`` is low, so it has reached both
+       branch synchronizers before either branch restarts. The applied source
+       then comes back through the normal sequence, the synchronous resets act
+       on the first core edges, and a configuration update starts by itself. ``op_ready`` and the trigger wait for that update. The register
        file, the applied select and vector memory are kept.
    * - ``hresetn``
      - The register file and the AHB slave take their reset values. A switch
@@ -542,8 +555,10 @@ A reset of one domain alone does the following.
        core side has acknowledged. The delay line restarts, and an open
        search window closes without a sync.
    * - ``hresetn`` and ``core_rst_n`` together
-     - Both of the above, and the applied select returns to ``clk_wl``. This
-       is the power-on reset.
+     - Both of the above. When ``hresetn`` and ``core_run_hclk`` are low at
+       three ``hclk`` edges in a row, the applied select returns to
+       ``clk_wl``. The power-on reset always does this, and a shorter core
+       reset inside a long ``hresetn`` may.
 
 The observable outcome, the minimum lengths and the requests that meet a
 reset are in *BBRX interface*, sections Resets and Requests that meet.

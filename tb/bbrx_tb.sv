@@ -1051,70 +1051,128 @@ module bbrx_tb;
   endtask
 
   // SWITCH DURING THE WORKLOAD
+  // The cellular workload runs 50 passes in the 50 clk_cl cycles of each sample interval, so a stop
+  // on clk_cl holds back the interval that runs and the next sample waits in the FIFO until clk_wl
+  // lets the core catch up. The select writes come at irregular times, each at its own point of a
+  // sample interval.
+  localparam int SWITCH_PASSES = 50;
+  localparam int SWITCH_WRITES = 4;
+  realtime switch_gap_ns[SWITCH_WRITES] = '{180.0, 470.0, 1230.0, 310.0};
+  realtime switch_offset_ns[SWITCH_WRITES] = '{9.0, 41.0, 40.0, 44.0};    // after a sample enters
+  bit sample_watch = 0;
+  realtime sample_rise_list[$];
+
+  always @(posedge clk_smp) if (sample_watch && smp_valid === 1'b1) sample_rise_list.push_back($realtime);
+
   // where in the workload the select write lands
   function automatic void note_switch_start(string what);
     note($sformatf("%s: CLKSEL write with sample %0d entering, %0d rows stored, %0d operations taken", what,
                    model.acquisition.next_index, model.acquisition.committed, u_seq.accepted));
   endfunction
 
+  // The clock stop runs from the last edge of the old source, where op_ready falls, to the first of the
+  // new one, 7 periods before op_ready rises.
+  function automatic void note_switch_samples(string what, int gap, int source);
+    realtime stop_start = gap_fall_list[gap];
+    realtime stop_end = gap_rise_list[gap] - 7.0 * source_period(source);
+    realtime last = -1.0;
+    int entered = 0;
+    foreach (sample_rise_list[k]) begin
+      if (sample_rise_list[k] < stop_start) last = sample_rise_list[k];
+      else if (sample_rise_list[k] <= stop_end) entered++;
+    end
+    note($sformatf("%s: clk_core stopped from %0.3f to %0.3f ns, %0d samples entered in the stop, the last before it %0.3f ns ahead",
+                   what, stop_start, stop_end, entered, stop_start - last));
+  endfunction
+
   task automatic test_switch();
     bit [1:0] chips[$];
-    realtime to_cellular;
-    realtime to_wlan;
+    int source = 1;
+    int switches[2] = '{0, 0};              // by the source switched to
+    realtime switch_ns;
+    realtime longest[2] = '{0.0, 0.0};
+    realtime high_min[2] = '{1.0e6, 1.0e6};
+    realtime low_min[2] = '{1.0e6, 1.0e6};
+    realtime low_max[2] = '{0.0, 0.0};
     longint edges0;
     longint operations0;
     longint nops0;
     longint ready_low0;
     longint cycles;
     longint operations;
-    watchdog_ns = 14000.0;
+    longint intervals;
+    bit [31:0] passes;
+    bit [31:0] cuts;
+    watchdog_ns = 16000.0;
+
+    // cellular settings of the workload, from clk_cl
+    // The sample clock runs at the WLAN rate until the stream starts, so that the blind edges after
+    // the core reset pass within power-on.
     smp_mode = SMP_FREE;
     smp_period = 22.727;
     power_on();
     u_dec.enabled = 1;
-
-    // 12 passes fit the 17.4 clk_cl cycles of a WLAN sample interval with room for the switch gap
-    wlan_preamble(chips);
+    switch_clock(1, switch_ns, "start on cellular");
+    note($sformatf("start on cellular: switch of %0.3f ns before any sample, left out of the figures", switch_ns));
+    smp_mode = SMP_CL;
+    smp_edges = 50;
+    cellular_code(chips);
+    reg_write(REG_THR1, of_full(0.4));
+    reg_write(REG_THR2, of_full(0.5));
+    reg_write(REG_STORECFG, storecfg(0, 0, 0, 64));
+    reg_write(REG_MFCTRL, mfctrl(SWITCH_PASSES, 0, 1, 0));
     write_codes(chips, chips);
-    reg_write(REG_MFCTRL, mfctrl(12, 0, 1, 0));
-    reg_write(REG_THR1, of_full(0.43));
-    reg_write(REG_THR2, of_full(0.85));
     reg_write(REG_WINDOW, 1);
     reg_write(REG_DELAY, 16);
-    reg_write(REG_STORECFG, storecfg(2, 0, 0, 64));
     arm();
+
     start_burst(chips, 2'b01, 4, 100);
     smp_send = 1;
+    sample_watch = 1;
+    u_seq.sample_first_row = 0;
     u_seq.sample_region_rows = 64;
+    u_seq.scratch_row = 128;
     u_seq.use_sample_rows = 1;
     u_seq.restart_workload();
     u_seq.mode = u_seq.MODE_WORKLOAD;
     poll_rows = 1;
-    wait_rows(2, 8000.0, "switch");
-    #300;
 
-    // operations per neighbour clock cycle over both switches
+    // passes in every clk_cl cycle once the line is full
+    while (model.acquisition.filled < LINE && $realtime < watchdog_ns - 5000.0) @(posedge clk_smp);
+    check(model.acquisition.filled >= LINE, "switch: the delay line never filled");
     edges0 = u_seq.edges;
     operations0 = u_seq.accepted;
     nops0 = u_seq.accepted_nops;
     ready_low0 = u_seq.ready_low_edges;
 
-    note_switch_start("WLAN to cellular");
-    switch_clock(1, to_cellular, "WLAN to cellular");
-    $display("FIGURE switch_wl_to_cl_ns %0.3f", to_cellular);
-    print_phases("wl_to_cl");
-    #1500;
-    note_switch_start("cellular to WLAN");
-    switch_clock(0, to_wlan, "cellular to WLAN");
-    $display("FIGURE switch_cl_to_wl_ns %0.3f", to_wlan);
-    print_phases("cl_to_wl");
-    #800;
+    // each way twice
+    for (int k = 0; k < SWITCH_WRITES; k++) begin
+      string what = source ? "cellular to WLAN" : "WLAN to cellular";
+      int gap = gap_rise_list.size();
+      #(switch_gap_ns[k]);
+      @(posedge clk_smp);
+      #(switch_offset_ns[k]);
+      note_switch_start(what);
+      switch_clock(1 - source, switch_ns, what);
+      note_switch_samples(what, gap, 1 - source);
+      source = 1 - source;
+      if (switch_ns > 0.0) switches[source]++;
+      if (switch_ns > longest[source]) longest[source] = switch_ns;
+      if (core_high_min < high_min[source]) high_min[source] = core_high_min;
+      if (core_low_min < low_min[source]) low_min[source] = core_low_min;
+      if (core_low_max > low_max[source]) low_max[source] = core_low_max;
+    end
 
     cycles = u_seq.edges - edges0;
     operations = u_seq.accepted - operations0 - (u_seq.accepted_nops - nops0);
     note($sformatf("switch window: %0d operations without NOP in %0d cycles (%0.4f a cycle), op_ready low at %0d of them",
                    operations, cycles, real'(operations) / real'(cycles), u_seq.ready_low_edges - ready_low0));
 
+    // two stored rows, loaded back
+    wait_rows(2, 6000.0, "switch");
+    while (u_seq.sample_loads < 4 && $realtime < watchdog_ns - 4000.0) #50;
+
+    sample_watch = 0;
     poll_rows = 0;
     stop_sequencer();
     drain(3000.0, "switch");
@@ -1122,8 +1180,33 @@ module bbrx_tb;
     pause_samples();
     check_counters("switch");
     check_rows("switch");
+
+    // every interval since the line filled ran all its passes
+    intervals = samples_taken - (LINE - 1);
+    read_steady(REG_PASSES, passes);
+    read_steady(REG_CUTS, cuts);
+    check(passes == SWITCH_PASSES * intervals && cuts == 0,
+          $sformatf("switch: PASSES %0d and CUTS %0d over %0d intervals", passes, cuts, intervals));
+    check(switches[0] >= 2 && switches[1] >= 2,
+          $sformatf("switch: %0d switches to clk_cl and %0d to clk_wl completed", switches[1], switches[0]));
     check(u_seq.sample_loads >= 4, $sformatf("switch: %0d loads of stored samples", u_seq.sample_loads));
     check(u_dec.halves_checked > 1000, $sformatf("switch: only %0d symbol halves compared", u_dec.halves_checked));
+    note($sformatf("switch: PASSES %0d and CUTS %0d over %0d intervals", passes, cuts, intervals));
+
+    $display("FIGURE switch_wl_to_cl_ns %0.3f", longest[1]);
+    $display("FIGURE switch_cl_to_wl_ns %0.3f", longest[0]);
+    core_high_min = high_min[1];
+    core_low_min = low_min[1];
+    core_low_max = low_max[1];
+    print_phases("wl_to_cl");
+    core_high_min = high_min[0];
+    core_low_min = low_min[0];
+    core_low_max = low_max[0];
+    print_phases("cl_to_wl");
+    $display("FIGURE switch_passes_per_interval %0.2f", real'(passes) / real'(intervals));
+    $display("FIGURE switch_cuts %0d", cuts);
+    $display("FIGURE switch_wl_to_cl_count %0d", switches[1]);
+    $display("FIGURE switch_cl_to_wl_count %0d", switches[0]);
     $display("FIGURE switch_symbol_halves %0d", u_dec.halves_checked);
     $display("FIGURE switch_symbol_mismatches %0d", u_dec.mismatches);
     $display("FIGURE switch_rows_stored %0d", model.acquisition.committed);

@@ -901,10 +901,13 @@ model. Each run is chosen by a plusarg.
    * - ``+test=workload_cell``
      - the same in cellular at 50 passes
    * - ``+test=switch``
-     - one switch each way during the workload, neighbour models that switch
-       their own clocks, a pass count that both clocks sustain, output
-       bit-exact. Prints ``FIGURE switch_wl_to_cl_ns`` and ``FIGURE
-       switch_cl_to_wl_ns`` and asserts the minimum phase and the quiet ports
+     - the cellular workload at 50 passes from ``clk_cl``, switched to
+       ``clk_wl`` and back twice at irregular points while stored rows are
+       loaded back, with neighbour models that switch their own clocks.
+       Output is bit-exact and ``CUTS`` stays at 0. Prints ``FIGURE
+       switch_wl_to_cl_ns`` and ``FIGURE switch_cl_to_wl_ns`` (the longest
+       switch each way), the passes per interval and the number of switches
+       each way, and asserts the minimum phase and the quiet ports
    * - ``+test=switch_stress``
      - back-to-back select writes, each reset in mid-switch, minimum phase
    * - ``+test=acquire_wlan``

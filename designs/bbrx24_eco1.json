@@ -107,7 +107,10 @@
    "+test=overflow",
    "+test=backpressure",
    "+test=random_ops",
-   "+test=jitter"
+   "+test=jitter",
+   "+test=arm_stop_threshold",
+   "+test=store_late_range",
+   "+test=core_reset_overlap"
   ],
   "defines": [
    "BBRX_TAPS=24"

@@ -380,13 +380,18 @@ package bbrx_model_pkg;
       if (state != TRIG_WINDOW || index != last) return;
       if (peak.mag >= cfg.thr2) begin
         bit [15:0] start;
-        bit signed [15:0] ahead;
+        int ahead;
         state = TRIG_SYNCED;
         sync_index = peak.index - 16'(4 * peak.phase);
         sync_interval = index;
         syncs++;
         start = sync_index + cfg.delay[15:0];
-        ahead = start - index;
+
+        // DELAY counts forward from the sync index over its whole range, and the deciding interval
+        // may lie more than 32,768 samples past the sync index in a long window, so the two distances
+        // are compared as counts rather than as a signed difference of indices.
+        ahead = int'(cfg.delay[15:0]) - int'(16'(index - sync_index));
+
         // Start 13 or more samples after the deciding interval is what a delay of W + 4P + 8 gives at
         // the largest phase, so it is never late; nearer starts depend on latency and are not judged.
         if (ahead <= 0) begin

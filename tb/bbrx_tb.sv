@@ -2671,6 +2671,210 @@ module bbrx_tb;
     check_counters("jitter");
   endtask
 
+  // ARM WHILE RESULTS FLOW
+  // Each try stops with THR1 at 0 in the core, writes THR1 above every magnitude and arms at another
+  // phase of the sample interval, so that the arm meets pass results in flight in most tries.
+  task automatic test_arm_stop_threshold();
+    int tries = 25;
+    int opened = 0;
+    watchdog_ns = 60000.0;
+    smp_mode = SMP_WL;
+    smp_edges = 25;
+    power_on();
+
+    // every result reaches both thresholds
+    reg_write(REG_MFCTRL, mfctrl(20, 1, 1, 0));
+    reg_write(REG_THR1, 0);
+    reg_write(REG_THR2, 0);
+    reg_write(REG_WINDOW, 4);
+    reg_write(REG_DELAY, 200);
+    arm();
+    smp_send = 1;
+    poll_state(3, 4000.0, "arm at THR1 0");
+    check_sync("arm at THR1 0");
+
+    for (int k = 0; k < tries; k++) begin
+      bit [31:0] status;
+      bit [31:0] peak;
+      bit [31:0] info;
+      string what = $sformatf("arm try %0d", k);
+
+      // stop with THR1 0 in the core
+      reg_write(REG_THR1, 0);
+      reg_write(REG_UPDATE, 0);
+      wait_update_done({what, ", stop"});
+      reg_write(REG_THR1, 32'hFFFF_FFFF);
+
+      @(posedge clk_smp);
+      #(0.1 + 0.9 * k);
+      reg_write(REG_CTRL, 32'h1);
+      wait_update_done(what);
+      repeat (20) @(posedge clk_smp);
+
+      reg_read(REG_STATUS, status);
+      reg_read(REG_PEAKMAG, peak);
+      reg_read(REG_PEAKINFO, info);
+      if (status[3:2] != 2'd1 || peak != 0 || info != 0) opened++;
+      check(status[3:2] == 2'd1 && peak == 0 && info == 0,
+            $sformatf("%s: STATUS %08h, PEAKMAG %08h, PEAKINFO %08h with THR1 at FFFFFFFF, expected searching and 0",
+                      what, status, peak, info));
+      check_status(what);
+    end
+    note($sformatf("arm while results flow: %0d of %0d tries left the searching state", opened, tries));
+
+    pause_samples();
+    check_counters("arm while results flow");
+  endtask
+
+  // LATE TEST OVER THE WHOLE DELAY RANGE
+  // A clean preamble of amplitude 300 on correlator 0's antenna, 10 samples after the arm, one pass
+  // per sample, and both thresholds at a quarter of its magnitude.
+  task automatic late_setup(int window, int delay);
+    bit [1:0] chips[$];
+    wlan_preamble(chips);
+    write_codes(chips, chips);
+    reg_write(REG_MFCTRL, mfctrl(1, 0, 1, 0));
+    reg_write(REG_THR1, of_full(2.25));
+    reg_write(REG_THR2, of_full(2.25));
+    reg_write(REG_WINDOW, window);
+    reg_write(REG_DELAY, delay);
+    reg_write(REG_STORECFG, storecfg(2, 0, 0, 8));
+  endtask
+
+  task automatic late_sync(int after, string what);
+    bit [1:0] chips[$];
+    bit [15:0] code_end;
+    wlan_preamble(chips);
+    arm_paused();
+    start_burst(chips, 2'b01, model.acquisition.next_index + 10, 300);
+    code_end = burst_start + 16'(4 * chips.size() + LINE);
+    while (model.acquisition.state != TRIG_SYNCED) begin
+      @(posedge clk_smp);
+      if (model.acquisition.next_index == code_end) burst_on = 0;
+    end
+    repeat (after) @(posedge clk_smp);
+    pause_samples();
+    check_sync(what);
+    note($sformatf("%s: sync decided in interval %0d, %0d samples after the sync index", what,
+                   model.acquisition.sync_interval, 16'(model.acquisition.sync_interval - model.acquisition.sync_index)));
+  endtask
+
+  task automatic late_start(string what);
+    watchdog_ns = 1200000.0;
+    smp_mode = SMP_WL;
+    smp_edges = 25;
+    power_on();
+    smp_send = 1;
+    while (model.acquisition.filled < LINE) @(posedge clk_smp);
+  endtask
+
+  // DELAY at and above 32,768 starts the store that many samples after the sync, never late. A
+  // window longer than 32,768 samples closes long after the sample at sync index + DELAY has gone by,
+  // so that store is late and begins with the next sample.
+  task automatic test_store_late_range();
+    int delays[3] = '{32768, 54446, 65535};
+    bit [31:0] rows;
+    late_start("late range");
+    foreach (delays[k]) begin
+      string what = $sformatf("DELAY %0d", delays[k]);
+      late_setup(4, delays[k]);
+      late_sync(40, what);
+      check(!model.acquisition.late, {what, ": the model found the store late"});
+      read_expect(REG_STATUS, 32'h0000_001C, 32'h0000_071C, {what, ", STATUS"});
+      check_rows(what);
+      smp_send = 1;
+      end_burst();
+    end
+
+    // about 34,000 samples, 0.77 ms at 44 MS/s
+    late_setup(33823, 16);
+    late_sync(48, "WINDOW 33823");
+    check(model.acquisition.late, "WINDOW 33823: the model did not find the store late");
+    read_expect(REG_STATUS, 32'h0000_043C, 32'h0000_073C, "WINDOW 33823, STATUS");
+    read_steady(REG_ROWS, rows);
+    check(rows >= 2 && rows <= 3, $sformatf("WINDOW 33823: ROWS %0d after 48 samples past the sync", rows));
+  endtask
+
+  // CORE RESET INSIDE HRESETN
+  // A core reset of 2.25 to 2.85 hclk cycles inside a long hresetn, starting just after an hclk edge,
+  // with clk_core on clk_cl before each try. Neither the clk_core phases nor the restart may suffer.
+  int ready_rise_source = -1;
+
+  always @(posedge op_ready) ready_rise_source = edge_source();
+
+  task automatic test_core_reset_overlap();
+    int tries = 24;
+    int returned = 0;
+    watchdog_ns = 80000.0;
+    smp_mode = SMP_FREE;
+    smp_period = 22.727;
+    power_on();
+    u_dec.enabled = 1;
+    u_seq.mode = u_seq.MODE_QUEUE;
+
+    for (int k = 0; k < tries; k++) begin
+      realtime length = 9.0 + 0.1 * k + 0.05 * (k % 2);
+      realtime start;
+      bit [31:0] clkstat;
+      string what = $sformatf("core reset of %0.2f ns inside hresetn", length);
+
+      if (applied_source != 1) begin
+        realtime unused;
+        switch_clock(1, unused, {what, ", switch to clk_cl"});
+      end
+      push_register_init(k);
+      drain(3000.0, {what, ", operations before"});
+      repeat (k % 5) @(posedge clk_cl);
+      core_phases_clear();
+
+      // both resets just after an hclk edge, the core reset ending first
+      @(posedge hclk);
+      start = $realtime;
+      #0.1;
+      hresetn = 0;
+      core_rst_n = 0;
+      core_in_reset = 1;
+      u_dec.quiet_allowed = 1;
+      u_ahb.update_may_pend = 0;
+      model.core_reset();
+      model.registers.set_defaults();
+      u_seq.core_reset_seen($realtime - 60.0);
+      ready_rise_source = -1;
+      #(start + length - $realtime);
+      core_rst_n = 1;
+      core_in_reset = 0;
+      blind_edges = 12;
+      repeat (12) @(posedge hclk);
+      #1.0;
+      hresetn = 1;
+      u_ahb.update_may_pend = 1;
+      model.update(0, 0, 0);
+
+      // the core runs again from the source that CLKSTAT gives
+      wait_op_ready(3000.0, what);
+      wait_update_done(what);
+      check_phases(what);
+      reg_read(REG_CLKSTAT, clkstat);
+      note($sformatf("%s: CLKSTAT %08h, op_ready rose on source %0d", what, clkstat, ready_rise_source));
+      check(clkstat[2:1] == 2'b00, $sformatf("%s: CLKSTAT %08h after the reset", what, clkstat));
+      check(ready_rise_source == clkstat[0],
+            $sformatf("%s: op_ready rose on source %0d, CLKSTAT gives %0d", what, ready_rise_source, clkstat[0]));
+      if (clkstat[0] == 0) returned++;
+      applied_source = clkstat[0];
+      neighbours_to(clkstat[0]);
+      u_dec.quiet_allowed = 0;
+
+      // a register access and a batch of operations on that source
+      reg_write(REG_THR2, 32'h5A5A_0000 + k);
+      read_expect(REG_THR2, 32'h5A5A_0000 + k, 32'hFFFF_FFFF, {what, ", THR2"});
+      push_register_init(k + 100);
+      for (int r = 0; r < 4; r++) push(make_op(OP_SYM, 16'h0000, 0, r, 0, 0, 0, 0, 8'hFF));
+      drain(3000.0, {what, ", operations after"});
+    end
+    note($sformatf("core reset inside hresetn: clk_core came back on clk_wl in %0d of %0d tries", returned, tries));
+    check(u_dec.halves_checked > 0, "core reset inside hresetn: no symbol compared");
+  endtask
+
   // WATCHDOG AND VERDICT
 
   task automatic finish_run();
@@ -2713,6 +2917,9 @@ module bbrx_tb;
       "backpressure": test_backpressure();
       "random_ops": test_random_ops();
       "jitter": test_jitter();
+      "arm_stop_threshold": test_arm_stop_threshold();
+      "store_late_range": test_store_late_range();
+      "core_reset_overlap": test_core_reset_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

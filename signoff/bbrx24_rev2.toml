@@ -10,7 +10,7 @@ gds = "build/bbrx24_rev2/flow/bbrx.gds"
 # The revision takes the place of bbrx24_eco1 in the chip, so its ports, pins, pin order and
 # outline are those of bbrx24's final layout.
 [frozen]
-start = "build/bbrx24/flow/11_final.def"
+start = "build/bbrx24/flow/5_stitched.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "revision 2 is a new layout of bbrx24 that drops into the chip in place of release 1.2's bbrx24_eco1, so it keeps bbrx24's ports, pin shapes and places, pin order and outline"
 
@@ -165,8 +165,8 @@ reason = "two-stage synchronizers: the update and status handshakes, the applied
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "u_clkctl.u_reset_core.stage2"]
-reason = "the asynchronous core reset is released through a synchronizer in every domain, and its released copy is seen by the sample and bus sides through synchronizers"
+from = ["core_rst_n", "u_clkctl.u_reset_core.stage2", "u_clkctl.branch_run"]
+reason = "the asynchronous core reset is released through a synchronizer in every domain, and its released copy is seen by the sample and bus sides through synchronizers. The switch branches are released through their own synchronizers from branch_run, which follows the bus-side copy by one hclk edge and is cleared at once by the core reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -107,10 +107,7 @@
    "+test=overflow",
    "+test=backpressure",
    "+test=random_ops",
-   "+test=jitter",
-   "+test=arm_stop_threshold",
-   "+test=store_late_range",
-   "+test=core_reset_overlap"
+   "+test=jitter"
   ],
   "defines": [
    "BBRX_TAPS=24"

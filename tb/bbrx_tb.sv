@@ -2842,7 +2842,7 @@ module bbrx_tb;
                    model.acquisition.sync_interval, 16'(model.acquisition.sync_interval - model.acquisition.sync_index)));
   endtask
 
-  task automatic late_start(string what);
+  task automatic late_start();
     watchdog_ns = 1200000.0;
     smp_mode = SMP_WL;
     smp_edges = 25;
@@ -2857,13 +2857,13 @@ module bbrx_tb;
   task automatic test_store_late_range();
     int delays[3] = '{32768, 54446, 65535};
     bit [31:0] rows;
-    late_start("late range");
+    late_start();
     foreach (delays[k]) begin
       string what = $sformatf("DELAY %0d", delays[k]);
       late_setup(4, delays[k]);
       late_sync(40, what);
       check(!model.acquisition.late, {what, ": the model found the store late"});
-      read_expect(REG_STATUS, 32'h0000_001C, 32'h0000_071C, {what, ", STATUS"});
+      read_expect(REG_STATUS, 32'h0000_001C, 32'h0000_073C, {what, ", STATUS"});
       check_rows(what);
       smp_send = 1;
       end_burst();

@@ -557,13 +557,15 @@ module bbrx_tb;
   realtime gap_rise_list[$];
   int gap_fall_source[$];
   int gap_rise_source[$];
+  // Output delays of one clk_core edge differ by a few ps, and the next edge is at least 454 ps later.
+  localparam realtime GAP_SETTLE = 0.300;
 
   always @(negedge op_ready) begin
     if (gap_watch && !in_gap) begin
       in_gap = 1;
       gap_fall_list.push_back($realtime);
       gap_fall_source.push_back(edge_source());
-      #0.001;
+      #GAP_SETTLE;
       check(sym_valid !== 1'b1, "sym_valid still high after op_ready fell for a switch");
     end
   end

@@ -1500,7 +1500,8 @@ module bbrx_tb;
   // pass earlier each time, and the first pass that the trigger takes after it shows where it landed.
   // The arm reaches the trigger at the same time in every trial, whatever TAPS is. A sample taken 43
   // clk_wl periods into the trial has its pass 0 there, so the first trial takes its sample passes + 3
-  // periods earlier, which puts the arm 4 cycles after its last pass at any pass count.
+  // periods earlier, which puts the two cycles that the arm drops 4 and 5 cycles after its last pass at
+  // any pass count.
   task automatic arm_sweep();
     int passes = TAPS / 2;
     int trials = passes + 10;
@@ -1574,8 +1575,8 @@ module bbrx_tb;
       smp_send = 0;
       index = model.acquisition.next_index;
 
-      // The arm lands 4 cycles after the last pass in the first trial and 6 cycles before pass 0 in the
-      // last one.
+      // The dropped cycles lie 4 and 5 cycles after the last pass in the first trial and 6 and 5 cycles
+      // before pass 0 in the last one.
       #(start + common_ns - $realtime);
       fork
         begin
@@ -1619,15 +1620,22 @@ module bbrx_tb;
     end
 
     // From an arm after the window to one before pass 0, each trial moves the arm by one pass. The arm
-    // that meets the last pass drops the window's close, so that trial keeps the last sync index.
+    // drops the results of the two cycles ahead of the edge that takes it, so the window's close is
+    // dropped in two trials, with the last pass in the earlier and then in the later of those cycles,
+    // and both keep the last sync index. After them the first pass taken moves down by one per trial.
     note($sformatf("arm sweep: outcomes%s, where %0d is the dropped close and %0d an arm after it", listing,
                    passes, passes + 1));
     check(outcome[0] == passes + 1 && outcome[trials - 1] == 0, "arm sweep: the trials do not span the passes");
-    for (int k = 1; k < trials; k++) begin
-      int previous = outcome[k - 1];
-      bit expected = (previous == passes + 1) ? (outcome[k] >= passes) : (outcome[k] == ((previous > 0) ? previous - 1 : 0));
-      check(expected, $sformatf("arm sweep: outcome %0d follows %0d with the sample one clk_wl period later", outcome[k],
-                                previous));
+    begin
+      int first = 0;
+      while (first < trials && outcome[first] == passes + 1) first++;
+      for (int k = first; k < trials; k++) begin
+        int expected = (k - first < 2) ? passes : passes + 1 - (k - first);
+        if (expected < 0) expected = 0;
+        check(outcome[k] == expected,
+              $sformatf("arm sweep trial %0d: outcome %0d, where a close dropped in trials %0d and %0d gives %0d", k,
+                        outcome[k], first, first + 1, expected));
+      end
     end
 
     smp_mode = SMP_WL;

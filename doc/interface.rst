@@ -94,8 +94,11 @@ dropped, and the sticky overflow flag (``STATUS`` bit 8) is set in the core
 within a few ``clk_core`` cycles. The core then also discards every sample
 that was queued before the gap, so that the delay line restarts with samples
 from after it only. It may take a few queued samples before it sees the
-overflow, and it may discard up to about three samples that arrive while it
-empties the FIFO.
+overflow, and it may discard up to six samples that arrive after the gap, at
+either sample rate. Six are lost when a sample arrives in the core cycle in
+which the core starts to empty the FIFO: the port refuses it as full and
+raises the overflow flag again, so the core empties the FIFO once more and
+the delay line restarts a second time.
 
 The core takes samples from the FIFO in order. Each one enters the delay line
 and gets the next sample index, a 16-bit count that starts at 0 with the first
@@ -663,12 +666,20 @@ Resets
 
 - ``op_ready`` and ``sym_valid`` fall as soon as ``core_rst_n`` falls, with no
   clock, and stay low until the update after the reset has landed.
-- During a core reset, and for about 7 ``clk_smp`` cycles after it while
-  the two FIFO sides agree that they are empty, the sample port takes no
-  samples.
+- During a core reset, and after it while the two FIFO sides agree that they
+  are empty, the sample port takes no samples. After a core reset alone the
+  first sample taken is the one at the 7th or 8th rising ``clk_smp`` edge
+  after ``core_rst_n`` rises. It is the 7th when the first ``clk_smp`` edge
+  after the core side leaves reset (11.7 to 18.5 ns after ``core_rst_n``
+  rises) comes within two ``clk_core`` cycles of it, and the 8th otherwise.
 - ``smp_rst_n`` must be low for at least 4 ``clk_smp`` cycles. The FIFO is then
   empty on both sides when it rises, and a sample in the first cycle after it
-  is taken.
+  is taken when no core reset has ended in the last 11 edges. When
+  ``smp_rst_n`` is also low during a core reset and rises after edge j that
+  follows the rise of ``core_rst_n``, the first sample taken is at edge
+  max(H, j + 1). H is 7 or 8 as above when ``smp_rst_n`` fell two or more
+  ``clk_smp`` edges before ``core_rst_n``, and 10 or 11 when it fell with
+  ``core_rst_n`` or later.
 - An AHB transfer in the first cycle after ``hresetn`` rises is taken.
 - A reset of the sample side restarts the delay line (no result until
   4·``TAPS`` new samples).

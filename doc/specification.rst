@@ -946,6 +946,17 @@ model. Each run is chosen by a plusarg.
        a stream, writes between loads, all exchange patterns
    * - ``+test=jitter``
      - sample intervals of 24 and 26 core cycles, no pass cut
+   * - ``+test=edge_cases``
+     - 24 core resets of 9.0 to 11.4 ns inside a long ``hresetn`` with the
+       core on ``clk_cl``, every ``clk_core`` phase at least 454 ps and the
+       core running again on the source that CLKSTAT gives; 25 arms at
+       different phases of a sample interval while pass results flow, each
+       after a stop that left THR1 at 0 and a write of THR1 = 0xFFFFFFFF,
+       after which the trigger must stay searching with PEAKMAG and PEAKINFO
+       at 0; DELAY of 32,768, 54,446 and 65,535 (not late, nothing stored
+       yet) and a WINDOW of 33,823 with DELAY 16 (late, storing from the next
+       sample). Each part also runs alone as ``+test=core_reset_overlap``,
+       ``+test=arm_stop_threshold`` and ``+test=store_late_range``
 
 Sign-off holds the printed figures to the specification's goals, at least
 1.0 vector operation and 2.0 correlations per core cycle, and a switch of at

@@ -171,7 +171,7 @@ reason = "the status holding register is held until the bus side acknowledges, a
 scheme = "other"
 from = ["u_clkctl.u_switch.cl_count", "u_clkctl.u_switch.u_sel_cl.stage2", "u_clkctl.u_switch.wl_count", "u_clkctl.u_switch.u_sel_wl.stage2"]
 to = ["u_opif.op_ready_q", "u_symout.sym_valid_q"]
-reason = "each half of the quiet signal comes from one synthesizer branch. The testbench's quiet port checker asserts that a half changes only at an edge that its own gate passes to clk_core or while clk_core is stopped (quiet_wl_edge, quiet_cl_edge), and that the half of a shut branch holds still between clk_core edges of the other branch (quiet_wl_shut, quiet_cl_shut). They hold in all eleven bench runs in four-state simulation (make bench-run TEST=NAME) and fail on the planted fault switch_count_kept_while_shut"
+reason = "each half of the quiet signal comes from one synthesizer branch. The testbench's quiet port checker asserts that a half changes only at an edge that its own gate passes to clk_core or while clk_core is stopped (quiet_wl_edge, quiet_cl_edge), and that the half of a shut branch holds still between clk_core edges of the other branch (quiet_wl_shut, quiet_cl_shut). They hold in all twelve bench runs in four-state simulation (make bench-run TEST=NAME) and fail on the planted fault switch_count_kept_while_shut"
 
 [[allow]]
 what = "unread_input"

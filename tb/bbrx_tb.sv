@@ -3013,6 +3013,12 @@ module bbrx_tb;
       "arm_stop_threshold": test_arm_stop_threshold();
       "store_late_range": test_store_late_range();
       "core_reset_overlap": test_core_reset_overlap();
+      "edge_cases": begin
+        // one sign-off run for the three, in the order that keeps each within its watchdog
+        test_core_reset_overlap();
+        test_arm_stop_threshold();
+        test_store_late_range();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -75,6 +75,13 @@ module bbrx_tb_ahb
     list_wdata.push_back(data);
   endfunction
 
+  // Take the bus before touching the lists, because the row poller runs beside the test and would
+  // overwrite a list in flight. run_list releases it.
+  task automatic claim();
+    while (busy) @(posedge hclk);
+    busy = 1;
+  endtask
+
   // Runs the listed transfers back to back, address phase of one in the data phase of the one before.
   // now: the first address phase starts at once, for a transfer in the first cycle after hresetn
   task automatic run_list(bit now = 0);
@@ -86,8 +93,6 @@ module bbrx_tb_ahb
     bit error_first = 0;                    // ERROR takes a cycle with hreadyout low before its last
     bit data_phase = 0;
 
-    while (busy) @(posedge hclk);
-    busy = 1;
     list_rdata.delete();
     list_error.delete();
     list_waits.delete();
@@ -155,12 +160,14 @@ module bbrx_tb_ahb
   endtask
 
   task automatic write(bit [11:0] address, bit [31:0] data);
+    claim();
     clear();
     add(1, address, data);
     run_list();
   endtask
 
   task automatic read(bit [11:0] address, output bit [31:0] data, output bit error);
+    claim();
     clear();
     add(0, address, 0);
     run_list();
@@ -169,12 +176,14 @@ module bbrx_tb_ahb
   endtask
 
   task automatic write_now(bit [11:0] address, bit [31:0] data);
+    claim();
     clear();
     add(1, address, data);
     run_list(1);
   endtask
 
   task automatic write_pair(bit [11:0] address1, bit [31:0] data1, bit [11:0] address2, bit [31:0] data2);
+    claim();
     clear();
     add(1, address1, data1);
     add(1, address2, data2);

@@ -935,7 +935,9 @@ model. Each run is chosen by a plusarg.
        at full scale that saturates at 24 taps and stays below 2^32 at 16
    * - ``+test=resets``
      - each reset alone in mid-traffic, an access in the first cycle after
-       each ends, the configuration update after each
+       each ends, the configuration update after each, and ``op_ready`` and
+       ``sym_valid`` held low after a core reset while ``hclk`` stands with
+       the core running
    * - ``+test=overflow``
      - FIFO overflow and store overrun
    * - ``+test=backpressure``

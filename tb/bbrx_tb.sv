@@ -1963,16 +1963,20 @@ module bbrx_tb;
     reg_write(REG_CTRL, 32'h1);
     read_expect(REG_CLKSTAT, 32'h4, 32'h0000_000C, "core reset, CLKSTAT after a CTRL write");
 
-    // hclk stopped, so the update after the reset cannot land and op_ready must stay low; samples in the
-    // first clk_smp cycles after the reset are not taken
+    // hclk stopped while the core runs, so the update after the reset cannot start and op_ready must stay
+    // low. Samples in the first clk_smp cycles after the reset are not taken.
     @(posedge hclk);
     #1.0;
-    hclk_run = 0;
-    #10;
     core_reset_release();
     released = $realtime;
     probe_blind = 1;
     smp_send = 1;
+
+    // Stop hclk only after its third edge, at which the switch branches leave the reset. An earlier stop
+    // keeps the whole core in reset, and op_ready then stays low whatever the update does.
+    repeat (3) @(posedge hclk);
+    #1.0;
+    hclk_run = 0;
     repeat (2) @(posedge clk_smp);
     #0.1;
     smp_send = 0;
@@ -1982,7 +1986,8 @@ module bbrx_tb;
     while ($realtime < released + 400.0) begin
       #1.0;
       check(op_ready !== 1'b1, "core reset: op_ready high before the configuration update landed");
-      if (op_ready === 1'b1) break;
+      check(sym_valid !== 1'b1, "core reset: sym_valid high before the configuration update landed");
+      if (op_ready === 1'b1 || sym_valid === 1'b1) break;
     end
     hclk_run = 1;
 

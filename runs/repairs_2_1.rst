@@ -116,3 +116,10 @@ Found on the way
   check now judges it 300 ps later, still before the next edge.
 - The sign-off allows 12 bench runs; the first whole run of
   ``bbrx24_rev2`` failed its design check with 14.
+- The resets run stopped ``hclk`` before it released ``core_rst_n``. With
+  the branch release now waiting for ``hclk``, ``clk_core`` never started in
+  that window, so its check that ``op_ready`` stays low until the update
+  after the reset has landed could not fail, and the sign-off's mutant of
+  ``cfg_valid`` stuck at 1 survived. The run now stops ``hclk`` at the third
+  ``hclk`` edge after the release, once the core runs, and the mutant fails
+  it (``op_ready high before the configuration update landed``).

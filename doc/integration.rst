@@ -345,9 +345,9 @@ Firmware should take the correlator length from HWCFG (0x04C) bits [7:0]
 rather than from a build constant. It tells how many chips word 4 of
 ``CODE0`` and ``CODE1`` holds (chips 64 to ``TAPS`` + 48), which pass counts
 suit a code length, and how many new samples (4 x ``TAPS``) pass before the
-first result. HWCFG exists in the ECO 1 levels (revision 1) and in revision 2
-of ``bbrx24`` (revision 2). In release 1.1, 0x04C reads zero, which firmware
-can take as the sign of a block without HWCFG.
+first result. HWCFG exists in the delivered levels, ``bbrx_eco1`` (revision
+1) and ``bbrx24_rev2`` (revision 2). In ``bbrx`` and ``bbrx24`` 0x04C reads
+zero, which firmware can take as the sign of a block without HWCFG.
 
 Pins
 ----
@@ -490,6 +490,33 @@ The clock switch results are in the run record on the clock switch, with the
 switch times, the shortest ``clk_core`` phases and the quiet-port assertions
 of the testbench's switch runs and the switch simulated on the final netlist
 with the layout's delays.
+
+Delivered levels
+----------------
+
+Release 2.1 delivers two levels, each a new layout of its configuration with
+HWCFG in the base layers and the three repairs of the run record *Repairs of
+release 2.1*:
+
+- ``bbrx_eco1`` (``TAPS`` = 16, HWCFG 0x00000110) on the footprint of ``bbrx``,
+  built with ``CONFIG=bbrx_eco1`` into ``build/bbrx_eco1``. It takes the
+  place of release 1.2's ECO layout of the same name.
+- ``bbrx24_rev2`` (``TAPS`` = 24, HWCFG 0x00000218) on the footprint of
+  ``bbrx24``, built with ``CONFIG=bbrx24_rev2``. It takes the place of release
+  2.0's layout of the same name.
+
+The sign-off's frozen check holds each to the ports, pins, pin order and
+outline of its footprint configuration. For the chip, the repairs change
+three things:
+
+- Both switch branches leave a core reset only at the third ``hclk`` edge
+  after ``core_rst_n`` rises, so ``hclk`` must run for the core to leave a
+  core reset, and the first ``clk_core`` edge comes up to 12 ns later than
+  in release 2.0.
+- A core reset inside a long ``hresetn`` may return the clock selection to
+  ``clk_wl``, by the rule in *BBRX interface*, section Resets.
+- Firmware sees the trigger drop the results of two cycles at an arm or a
+  stop, and the late flag follow DELAY over its whole range.
 
 The derivative bbrx24
 ---------------------
@@ -691,21 +718,21 @@ Revision 2 of bbrx24
 --------------------
 
 ``bbrx24_rev2`` is a new layout of ``bbrx24`` that takes the place of release
-1.2's ``bbrx24_eco1`` in the chip. It is built with ``CONFIG=bbrx24_rev2``
+1.2's ``bbrx24_eco1`` in the chip, laid out again in release 2.1 with the
+repairs. It is built with ``CONFIG=bbrx24_rev2``
 into ``build/bbrx24_rev2``, with its views in ``build/bbrx24_rev2/views``
 under the same file names. Its outline, pins and pin order, ports, clocks,
 modes, port budgets and constraints are those of ``bbrx24``: the sign-off's
-frozen check compares its final layout with that of ``bbrx24`` (ports,
-pins, pin order and outline), and the 271 pins of its LEF abstract equal
-those of ``bbrx24`` in shape, layer, place and order. The memories keep
-their places.
+frozen check compares its final layout with the placed layout of
+``bbrx24``, built from the same floorplan scripts (ports, pins, pin order and
+outline). The memories keep their places.
 
 What changes for the chip:
 
 - The ``clk_core`` merge gate is a NOR3 followed by a NOR3, whose rise and
-  fall from the ``clk_wl`` pin agree within 0.81 ps at SS, TT and FF, against
+  fall from the ``clk_wl`` pin agree within 0.71 ps at SS, TT and FF, against
   23.5 ps in release 1.2. The shortest ``clk_core`` phase at the merge
-  output is 453.74 ps at SS by the timer (453.628 ps in the switch run on a
+  output is 453.83 ps at SS by the timer (453.723 ps in the switch run on a
   1 fs grid), still under half the ``clk_wl`` period.
 - HWCFG reads 0x00000218 (``TAPS`` = 24, revision 2), with the behaviour of
   ECO 1. Each revision bit keeps its tie-high and tie-low pair for a later
@@ -717,7 +744,7 @@ The mean latency at the 167 port registers, from the synthesizer pin and
 without derates, is kept within 10 ps of the figures published for
 ``bbrx24`` above, which the neighbours balance to. From the clock check of
 ``make signoff CONFIG=bbrx24_rev2`` on the final database with extracted
-parasitics (run record *Release 2.0*):
+parasitics (run record *Release 2.1*):
 
 .. list-table::
    :header-rows: 1
@@ -727,16 +754,16 @@ parasitics (run record *Release 2.0*):
      - ``cellular`` (from ``clk_cl``)
      - Published for ``bbrx24`` (``wlan``)
    * - SS
-     - 233.5 ps
-     - 236.3 ps
+     - 234.2 ps
+     - 237.6 ps
      - 230.1 ps
    * - TT
-     - 177.3 ps
-     - 179.5 ps
+     - 178.9 ps
+     - 181.5 ps
      - 176.1 ps
    * - FF
-     - 147.7 ps
-     - 149.6 ps
+     - 150.4 ps
+     - 152.5 ps
      - 147.3 ps
 
 Spare cells

@@ -8,10 +8,79 @@ branch stops and come back at the 8th edge of the new source. This record
 holds the switch runs of the testbench on the frozen RTL, in Verilator (the
 sign-off bench) and in the four-state simulator.
 
-Conditions
-----------
+From release 2.1 the switch run is the one of the section *Switch during
+the sustained workload* below. The sections that follow it record the earlier
+run at 12 passes, on which releases 1.0 to 2.0 rest.
 
-``+test=switch`` runs the WLAN workload and switches once each way in the
+Switch during the sustained workload
+------------------------------------
+
+``+test=switch`` starts on ``clk_cl`` before any sample and then runs the
+cellular workload of ``+test=workload_cell``: samples at 15.36 MS/s, 50
+passes in each interval, which is two correlations in every ``clk_cl`` cycle,
+and an operation offered in every neighbour cycle. Once the line is full it
+switches to ``clk_wl`` and back twice, with gaps of 180, 470, 1,230 and
+310 ns between the writes, each 9 to 44 ns after a sample enters. It runs on
+until two rows are stored and loaded back, with a sync. A cellular interval is
+50 ``clk_cl`` or 71.6 ``clk_wl`` cycles, and a switch stops ``clk_core`` for
+at most 6 ``clk_cl`` cycles, so at most one sample waits and no pass is cut.
+The run checks ``PASSES`` against 50 per interval with ``CUTS`` at 0, two
+complete switches each way, the symbols against the model and the quiet
+ports. The power-on switch to ``clk_cl`` is checked like the others but left
+out of the figures.
+
+The figures below are the longest switch each way. The runs with the
+layout's delays are ``make switch-delays`` in the clean clone of release 2.1
+(runs/release_2_1), on each level's final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - ``clk_wl`` to ``clk_cl``
+     - ``clk_cl`` to ``clk_wl``
+     - Symbol halves, mismatches
+     - ``CUTS``
+   * - ``bbrx24_rev2``, RTL (sign-off bench)
+     - 5.327 ns
+     - 5.625 ns
+     - 2,732, 0
+     - 0
+   * - ``bbrx24_rev2``, SS delays
+     - 6.710 ns
+     - 6.816 ns
+     - 2,854, 0
+     - 0
+   * - ``bbrx24_rev2``, FF delays
+     - 5.240 ns
+     - 6.641 ns
+     - 2,844, 0
+     - 0
+   * - ``bbrx_eco1``, RTL (sign-off bench)
+     - ECO1_RTL_WC
+     - ECO1_RTL_CW
+     - ECO1_RTL_H
+     - 0
+   * - ``bbrx_eco1``, SS delays
+     - ECO1_SS_WC
+     - ECO1_SS_CW
+     - ECO1_SS_H
+     - 0
+   * - ``bbrx_eco1``, FF delays
+     - ECO1_FF_WC
+     - ECO1_FF_CW
+     - ECO1_FF_H
+     - 0
+
+In the SS run of ``bbrx24_rev2`` one sample entered while ``clk_core`` was
+stopped, and the others came 2.1 to 65.1 ns before a stop. The run does not
+assert that a sample waits across every stop, because the stop lasts only 2
+to 3.5 ns and the write lands within a few ns of its aim.
+
+Earlier run at 12 passes
+------------------------
+
+``+test=switch`` of releases 1.0 to 2.0 runs the WLAN workload and switches once each way in the
 middle of it:
 
 - Samples arrive at 44 MS/s (``clk_smp`` free at 22.727 ns) through both

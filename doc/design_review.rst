@@ -15,7 +15,9 @@ outline was fixed. Findings E1 to E5 came from the review of ECO 1, which
 adds the HWCFG register to the routed layouts of release 1.1. E2 was checked
 and is not a fault. Findings R1 to R5 came from the review of revision 2 of
 ``bbrx24``, a new base-layer layout with a balanced clock merge, HWCFG and
-spare cells on the footprint of ``bbrx24``.
+spare cells on the footprint of ``bbrx24``. Findings F1 to F3 are the faults
+that release 2.1 repairs, found in simulation of the RTL of both delivered
+levels, and the repair of F1 changes the reset release of the clock switch.
 
 The last column names the testbench run (by its ``+test=`` plusarg) or the
 flow run that covers each finding, with its result. Every testbench run
@@ -395,7 +397,36 @@ the architecture gets the same review.
      - The revision keeps the mean port-register latency within 10 ps of the
        published figures at every corner, and publishes its own.
      - the clock check of ``bbrx24_rev2`` against 230.1, 176.1 and 147.3 ps:
-       +3.4, +1.2 and +0.4 ps (``wlan``), +6.2, +3.4 and +2.3 ps
-       (``cellular``) at SS, TT and FF, with SLVT leaves and larger leaves
-       and leaf drivers at the port registers (runs/bbrx24_rev2); it fails on
-       the planted fault ``delayed_clock_root``
+       +4.1, +2.8 and +3.1 ps (``wlan``), +7.5, +5.4 and +5.2 ps
+       (``cellular``) at SS, TT and FF on the layout of release 2.1, with
+       SLVT leaves and larger leaves and leaf drivers at the port registers
+       (runs/bbrx24_rev2, runs/release_2_1); it fails on the planted fault
+       ``delayed_clock_root``
+   * - F1
+     - A core reset of 2.3 to 2.8 ``hclk`` cycles inside a long ``hresetn``
+       moves the applied select after the ``clk_cl`` branch has restarted on
+       the old one, both branches turn on, and ``clk_core`` has a 423 ps low
+       phase.
+     - high
+     - The branches leave the core reset one ``hclk`` edge after the bus
+       side's synchronized copy rises (``branch_run``), so a power-on select
+       has settled before either restarts. ``hclk`` must run for the core to
+       leave reset.
+     - ``core_reset_overlap`` in ``edge_cases``: 7 of 24 resets failed on
+       release 2.0, none now (runs/repairs_2_1)
+   * - F2
+     - An arm that lands while pass results flow opens a window on results
+       judged with the THR1 of before the arm.
+     - medium
+     - The trigger drops the results of the arm's cycle as well as those of
+       the cycle before.
+     - ``arm_stop_threshold`` in ``edge_cases`` (19 of 25 tries synced on
+       release 2.0, none now) and the arm sweep of ``acquire_wlan``
+   * - F3
+     - A DELAY of 32,768 or more counts as late, and a window of 32,768
+       intervals or more makes a late store wait for the index to wrap.
+     - medium
+     - The store unit counts the samples since the sync index in 17 bits,
+       from the trigger's exact lag.
+     - ``store_late_range`` in ``edge_cases`` (every case failed on release
+       2.0 at 16 taps)

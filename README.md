@@ -13,88 +13,62 @@ cellular (768 MHz) synthesizers, and is signed off in the modes `wlan`,
 
 The repository builds two configurations of the same RTL, chosen by one
 setting (`CONFIG`, whose settings file in `flow/` gives the correlator length
-`TAPS`), one ECO level on the released layout of each, and revision 2 of the
-24-tap configuration's base layers:
+`TAPS`), and the two levels that it delivers, each a layout of one of them
+with the HWCFG register in its base layers:
 
-| Configuration | Correlators | Complex taps per core cycle | Outline (bounding box, 3:2 L) | Build |
+| Level | Correlators | Complex taps per core cycle | Outline (bounding box, 3:2 L) | Build |
 |---|---|---|---|---|
-| `bbrx` (releases 1.0 and 1.1) | two of 16 taps | 32 | 223.56 x 149.04 um | `make ...` |
-| `bbrx24` (release 1.1) | two of 24 taps, as the specification asks | 48 | 230.904 x 153.9 um | `make ... CONFIG=bbrx24` |
-| `bbrx_eco1` (ECO 1 on `bbrx`, release 1.2) | two of 16 taps | 32 | as `bbrx` | `make ... CONFIG=bbrx_eco1` |
-| `bbrx24_eco1` (ECO 1 on `bbrx24`, release 1.2) | two of 24 taps | 48 | as `bbrx24` | `make ... CONFIG=bbrx24_eco1` |
-| `bbrx24_rev2` (revision 2 of `bbrx24`, release 2.0) | two of 24 taps | 48 | as `bbrx24` (same pins) | `make ... CONFIG=bbrx24_rev2` |
+| `bbrx` (configuration) | two of 16 taps | 32 | 223.56 x 149.04 um | `make ...` |
+| `bbrx24` (configuration) | two of 24 taps, as the specification asks | 48 | 230.904 x 153.9 um | `make ... CONFIG=bbrx24` |
+| `bbrx_eco1` (delivered, HWCFG revision 1) | two of 16 taps | 32 | as `bbrx` (same pins) | `make ... CONFIG=bbrx_eco1` |
+| `bbrx24_rev2` (delivered, HWCFG revision 2) | two of 24 taps | 48 | as `bbrx24` (same pins) | `make ... CONFIG=bbrx24_rev2` |
 
-ECO 1, the change from release 1.1 to release 1.2, adds the read-only
-register HWCFG at 0x04C, which gives `TAPS` and the revision (1), so that
-the firmware can tell the two sizes apart. It was
-added to the routed layouts of release 1.1 as a functional ECO: 18 cells in
-`bbrx_eco1` and 19 in `bbrx24_eco1` (a read decoder, an OR or AND-OR gate in
-front of each `hrdata` port buffer that HWCFG sets, and a tie-high and
-tie-low pair for each revision bit), with no start cell removed, moved or
-resized and only the 31 and 33 changed nets routed again (runs/eco_1). The
-RTL and testbench changes are the patches in `eco/`, applied to a copy in
-the build folder, so `rtl/` and `tb/` stay as released and `bbrx` and
-`bbrx24` still rebuild to the final DEFs of release 1.1.
+HWCFG (0x04C) gives `TAPS` and the revision, so that the firmware can tell
+the two sizes apart. Its RTL and testbench changes are patches in `eco/`,
+applied to a copy of the sources in the level's build folder. `bbrx24_rev2`
+also has a two-stage `clk_core` merge, a NOR3 followed by a NOR3, whose rise
+and fall from the `clk_wl` pin agree within 0.71 ps at SS, TT and FF instead
+of the OR3's 23.5 ps (runs/merge_attempts), a clock tree that keeps the mean
+port-register latency within 10 ps of the figures published for `bbrx24`, and
+20 groups of spare cells on a grid over the core (runs/bbrx24_rev2).
 
-Revision 2, the change from release 1.2 to release 2.0, is a new layout of
-`bbrx24` on the same footprint (outline, pins and pin order, constraints),
-which takes the place of `bbrx24_eco1` in the chip. Its `clk_core` merge is
-a NOR3 followed by a NOR3, whose rise and fall from the `clk_wl` pin agree
-within 0.81 ps at SS, TT and FF instead of the OR3's 23.5 ps
-(runs/merge_attempts), and its tree keeps the mean port-register latency
-within 10 ps of the figures published for `bbrx24`. HWCFG is in the base
-layers and reads 0x218 (revision 2), and 20 groups of spare cells lie on a
-grid over the core for later metal-only changes (runs/bbrx24_rev2). The
-RTL and testbench changes are patches in `eco/` on the revision's own copy
-of the sources, so every released level still rebuilds to its released
-final DEF.
+Release 2.1 repairs three faults of the RTL, each with a test that fails
+without the repair (runs/repairs_2_1): the trigger judged the results of an
+arm's cycle with the THR1 of before the arm, the store unit's late test
+compared 16-bit indices over half their range, and a core reset of under
+three `hclk` cycles inside `hresetn` could glitch `clk_core`. Both delivered
+levels were laid out again from synthesis on their footprints, and the
+clock-switch run now switches each way during the sustained workload.
 
 ![Routed layout of bbrx24: L-shaped outline with the north-east quarter cut out for the front end, vector banks in the centre, matched filter under the notch, slices to the west](doc/bbrx24_routed.png)
 
 ![Layout of bbrx24_rev2 with the 20 spare groups boxed and named and the clock merge at the notch corner boxed](doc/bbrx24_rev2.png)
 
-**Status: release 2.0 is commit 2a3da91. It holds `bbrx24_rev2`, revision
-2 of `bbrx24`, which is signed off.** In a clean clone with an empty build
-folder (runs/release_2_0), `make signoff CONFIG=bbrx24_rev2` built the
-revision and `bbrx24` from nothing. Its sign-off command passed every check
-but the faults check, where two new fault entries stopped with an error.
-Once those entries were fixed, the faults check passed 13 of 13 and every
-project check passed on the same build. `signoff run ... --release` then gave
-`SIGNOFF PASS bbrx24_rev2: 31 passed`, marked as a release with nothing
-left out, in the modes `wlan`, `cellular` and `shift` at every corner, and
-the frozen check found the ports, pins, pin order and outline of `bbrx24`.
-Six DRC draws checked 222 of the 307 windows with shapes and found nothing.
-`bbrx`, `bbrx24`, `bbrx_eco1` and `bbrx24_eco1` rebuild from a clean clone to
-their released final DEFs byte for byte.
+**Status: release 2.1 is commit RELEASE_COMMIT. It holds `bbrx_eco1` and
+`bbrx24_rev2`, which are signed off.** STATUS_PARAGRAPH
 
-One miss stays open: the shortest `clk_core` phase at the merge output,
-453.74 ps at SS in revision 2 (431 ps in the earlier levels) against
-454.545 ps. It is listed in `signoff/pending` under keys of the project's
-own, which the sign-off command neither prints nor counts. The memories'
-timing and power views are typical only, so the figures that rest on them
-are estimates. What the runs left unchecked is listed below and in
-runs/release_2_0.
+One miss stays open at each level: the shortest `clk_core` phase at the
+merge output, 453.83 ps at SS in `bbrx24_rev2` and 431.05 ps in `bbrx_eco1`,
+which keeps the OR3 merge of `bbrx`, against 454.545 ps. It is listed in
+`signoff/pending` under keys of the project's own, which the sign-off
+command neither prints nor counts. The memories' timing and power views are
+typical only, so the figures that rest on them are estimates. What the runs
+left unchecked is listed below and in runs/release_2_1.
 
-Release 1.2 (commit e6ef28a, runs/release_1_2) holds the ECO levels
-`bbrx_eco1` and `bbrx24_eco1`, signed off from a clean clone in the same
-way.
-
-Release 1.1 (commit 3f3ff2f, runs/release_1_1) holds `bbrx`, as released in
-1.0, and `bbrx24`. Both were signed off from a clean clone in the same way,
-and the `clk_core` low phase was listed as an open miss after that
-release.
+Earlier releases rebuild at their own commits, where their scripts stand in
+`flow/` and `signoff/`: release 1.0 (16bd35f) and 1.1 (3f3ff2f) hold `bbrx`
+and `bbrx24`, release 1.2 (e6ef28a) the ECO levels `bbrx_eco1` and
+`bbrx24_eco1`, made by a functional ECO on the routed layouts of 1.1, and
+release 2.0 (2a3da91) the first layout of `bbrx24_rev2`. The ECO flow of 1.2
+and its metal-only revision are not used by the layouts of 2.1. They stay in
+`eco/release_1_2/`, outside the build and CI, and run at commit e6ef28a.
 
 **RTL freeze** is at commit 310c61d ("Make the FIFO overflow and reset
-handshakes hold from any start state"). Since then `rtl/` has changed only
-in the correlator length's define, which leaves `bbrx` as it was. ECO 1
-changes the RTL after the freeze, as a patch in `eco/`, because the
-sequencer's firmware must read `TAPS` to fill the last code word, choose
-pass counts and time the first result, and no register gave it (*BBRX
-design review*, findings E1 to E5). Revision 2 adds two patches of its own,
-the two-stage merge and the testbench neighbours' drive time (findings R1 to
-R5). A later RTL change needs a
-reason from a report, a review or a failing test. CI runs coverage from the
-freeze on.
+handshakes hold from any start state"). Since then `rtl/` has changed in the
+correlator length's define, in HWCFG and the clock merge (patches in `eco/`,
+*BBRX design review*, findings E1 to E5 and R1 to R5), and in the three
+repairs of release 2.1, each found by a failing test. CI runs coverage from
+the freeze on.
 
 ## Targets and results
 
@@ -213,11 +187,11 @@ Not checked, or checked only in part:
 | `tb/` | the reference model and the self-checking testbench |
 | `tests/` | the four-state reset check (`reset/`), the scan shift check (`scan/`), the probe and the timing-check classification of the switch run with delays (`switch/`), the drop estimate of a derivative (`power/`), the count of the windows that the DRC draws checked (`drc/`) and the planted bad inputs of the project's checks with their generators (`cases/`) |
 | `constraints/` | SDC by mode (`wlan`, `cellular`, `shift`) and for the flow |
-| `flow/` | the layout scripts, one per stage, the ECO stage (`eco.tcl`), the spare groups (`spares.tcl`), the merge trials (`merge_trial.tcl`), the project's own layout checks and analyses, and the settings of each configuration and level (`bbrx.mk`, `bbrx24.mk`, `bbrx_eco1.mk`, `bbrx24_eco1.mk`, `bbrx24_rev2.mk`) |
-| `eco/` | the RTL and testbench patches of ECO 1 and of revision 2, which make applies to a copy of `rtl/`, `tb/` and `sim/` in `build/LEVEL/src` |
+| `flow/` | the layout scripts, one per stage, the spare groups (`spares.tcl`), the merge trials (`merge_trial.tcl`), the project's own layout checks and analyses, and the settings of each configuration and level (`bbrx.mk`, `bbrx24.mk`, `bbrx_eco1.mk`, `bbrx24_rev2.mk`) |
+| `eco/` | the RTL and testbench patches of HWCFG and of revision 2, which make applies to a copy of `rtl/`, `tb/` and `sim/` in `build/LEVEL/src`, and in `release_1_2/` the ECO flow and metal-only revision of release 1.2, outside the build |
 | `tools/` | everything that names a tool: synthesis script, make include, versions |
 | `signoff/` | the sign-off configuration of each configuration and the specification's limits |
-| `designs/` | the design descriptions of `bbrx24`, the ECO levels and revision 2, written from `design.json` by `derive.py` |
+| `designs/` | the design descriptions of `bbrx24` and the delivered levels, written from `design.json` by `derive.py` |
 | `doc/` | specification, interface, integration notes, review table |
 | `runs/` | the table of runs and a record of each run that decided something |
 
@@ -228,22 +202,17 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, and the `signoff` command, which is
 the project's sign-off. Only its `SIGNOFF PASS` counts as signed off.
 
 Every target takes `CONFIG=bbrx24` for the derivative, which builds into
-`build/bbrx24`, `CONFIG=bbrx_eco1` or `CONFIG=bbrx24_eco1` for an ECO
-level, which builds its base's final database with the base's own targets
-and the ECO on top, or `CONFIG=bbrx24_rev2` for revision 2, which builds its
-own layout from its patched sources; without it the target builds `bbrx`.
+`build/bbrx24`, or `CONFIG=bbrx_eco1` or `CONFIG=bbrx24_rev2` for a
+delivered level, which builds its own layout from its patched sources into
+`build/LEVEL`; without it the target builds `bbrx`.
 
 - Test command (what CI runs): `make test`, four groups side by side, each
-  with its own log in `build/test`. `bbrx` gets every step. `bbrx24` and
-  `bbrx24_rev2` get the lock, design and bench checks, the flow through
-  global placement, the early sign-off, the floorplan check and the
-  equivalence proof. The ECO levels get the lock, design and bench checks on
-  the patched sources and the early sign-off on the resynthesized patched
-  netlist, whose scan bounds stay open there because its chains are not
-  stitched (`signoff/pending`). The mutants, coverage and four-state runs of
-  the other configurations, the layouts past global placement and their
-  checks are left to `make signoff`, to keep CI near 20 minutes: on a clean
-  clone the 22 steps took 16 min 0 s beside a whole layout and sign-off
+  with its own log in `build/test`. `bbrx` gets every step. `bbrx24`,
+  `bbrx_eco1` and `bbrx24_rev2` get the lock, design and bench checks, the
+  flow through global placement, the early sign-off, the floorplan check and
+  the equivalence proof. The mutants, coverage and four-state runs of the
+  other configurations, the layouts past global placement and their checks
+  are left to `make signoff`, to keep CI near 20 minutes: CI_TIME
 - Flow through detailed placement with timing reports: `make place`
 - Placed layout picture: `make picture`
 - Hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per
@@ -257,20 +226,15 @@ own layout from its patched sources; without it the target builds `bbrx`.
   cell to the port registers: `make scan-enable`, `make clock-edges`
 - The register pin from which the port budgets count, with the worst setup path of
   each budgeted port and the clock nets' extracted capacitance: `make port-reference`
-- The ECO's layout picture with its cells marked: `make eco-picture CONFIG=bbrx_eco1`
 - Revision 2's layout picture with its spare groups and clock merge marked:
   `make revision-picture CONFIG=bbrx24_rev2`
 - The clock switch with the layout's delays on a 1 fs grid and a `clk_wl` of
   exactly 909.091 ps, with the merge phases against half its period:
   `make switch-fine`
-- Another revision set by metal alone on the ECO's database, proved against the
-  RTL with that revision (`METAL_REVISION`, 2 by default): `make metal-revision`
-- The DRC windows that the ECO's cells and nets reach, against a list of DRC runs
-  (`DRC_RUNS`, each the `--out` of a `signoff run --only drc --seed N`): `make eco-windows`
 - Everything to GDS, the views, the whole sign-off and the project's own checks
   (switch with delays, equivalence from the RTL to the final netlist, paths, scan
   shift, clock tree, SLVT share, floorplan, reset, bench runs): `make signoff`
-  (about an hour from a clean clone for each configuration; `SIGNOFF_FLAGS=--record`
+  (about 40 minutes from a clean clone for each level; `SIGNOFF_FLAGS=--record`
   renews the configuration's rows of `runs/signoff.csv`)
 
 `build/` holds every output; it may be a link to a cache folder.

@@ -975,15 +975,14 @@ the CI flow equal to the RTL.
 Open in this revision
 ---------------------
 
-- The design is routed and signed off in both configurations (release 1.1).
-  The ECO 1 levels are signed off on the released layouts with the ECO's
-  cells added; the README gives their status.
-- With the layout's delays the ``clk_core`` low phase is shorter than half
-  the ``clk_wl`` period (431 ps in ``bbrx`` and 432 ps in ``bbrx24`` at SS,
-  against 454.5 ps), because the merge gate (OR3x4) falls 23.5 ps slower
-  than it rises. The limit is met at zero delay only. The ECO keeps the clock
-  tree. Revision 2 of ``bbrx24`` balances the merge's two edges to within
-  0.81 ps, which leaves its shortest merge phase at 453.74 ps at SS, still
-  under the limit.
+- The delivered levels ``bbrx_eco1`` and ``bbrx24_rev2`` are laid out with
+  the repairs of release 2.1 and pass the sign-off command; the README gives
+  their status.
+- With the layout's delays the ``clk_core`` low phase of ``bbrx_eco1``,
+  which keeps the OR3x4 merge gate of ``bbrx``, is 431 ps at SS against
+  454.5 ps, because that gate falls 23.5 ps slower than it rises. The limit
+  is met at zero delay only. Revision 2 of ``bbrx24`` balances the merge's
+  two edges to within 0.71 ps, which leaves its shortest merge phase at
+  453.83 ps at SS, still under the limit.
 - The memories have typical-corner views only, so the figures that rest on
   their timing and power are estimates.

@@ -57,19 +57,19 @@ layout's delays are ``make switch-delays`` in the clean clone of release 2.1
      - 2,844, 0
      - 0
    * - ``bbrx_eco1``, RTL (sign-off bench)
-     - ECO1_RTL_WC
-     - ECO1_RTL_CW
-     - ECO1_RTL_H
+     - 6.033 ns
+     - 5.925 ns
+     - 2,188, 0
      - 0
    * - ``bbrx_eco1``, SS delays
-     - ECO1_SS_WC
-     - ECO1_SS_CW
-     - ECO1_SS_H
+     - 6.243 ns
+     - 6.754 ns
+     - 2,240, 0
      - 0
    * - ``bbrx_eco1``, FF delays
-     - ECO1_FF_WC
-     - ECO1_FF_CW
-     - ECO1_FF_H
+     - 6.259 ns
+     - 6.150 ns
+     - 2,212, 0
      - 0
 
 In the SS run of ``bbrx24_rev2`` one sample entered while ``clk_core`` was

@@ -238,3 +238,12 @@ Runs
      - 0
      - 10,472.7 um2 of cells
      - release_2_0
+   * - bbrx24_rev2 and bbrx_eco1 with the repairs, new layouts, clean clone of 3b7ccd6
+     - GDS, whole sign-off, project checks
+     - +31.3 wlan / +30.8 wlan (SS, extracted)
+     - 0
+     - +9.1 / +9.5 (FF)
+     - 0
+     - 0
+     - 10,572.2 / 9,566.8 um2 of cells
+     - repairs_2_1, release_2_1

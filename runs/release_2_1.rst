@@ -51,8 +51,8 @@ All in one new clone with an empty build folder:
      - ``SIGNOFF PASS bbrx24_rev2: 31 passed``, marked as a release (``release`` true, ``not_run`` empty)
    * - ``signoff run signoff/bbrx_eco1.toml --release``
      - 1ad576f
-     - ECO1_RELEASE_TIME
-     - ECO1_RELEASE_RESULT
+     - 21 min 5 s
+     - ``SIGNOFF PASS bbrx_eco1: 31 passed``, marked as a release (``release`` true, ``not_run`` empty)
 
 The commits between 3b7ccd6 and 1ad576f change documents, the recorded
 figures and two pictures only, which no build stage reads. The final DEFs of

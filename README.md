@@ -44,8 +44,16 @@ clock-switch run now switches each way during the sustained workload.
 
 ![Layout of bbrx24_rev2 with the 20 spare groups boxed and named and the clock merge at the notch corner boxed](doc/bbrx24_rev2.png)
 
-**Status: release 2.1 is commit RELEASE_COMMIT. It holds `bbrx_eco1` and
-`bbrx24_rev2`, which are signed off.** STATUS_PARAGRAPH
+**Status: release 2.1 is commit 1ad576f. It holds `bbrx_eco1` and
+`bbrx24_rev2`, each with `SIGNOFF PASS` as a release, and is not signed off
+while the `clk_core` phase miss below stays open.** In a clean clone with an
+empty build folder (runs/release_2_1), `make signoff` built each level from
+nothing, with the stitched layout of its footprint configuration for the
+frozen check. Its sign-off command passed every check and every project check
+passed. `signoff run ... --release` at 1ad576f then gave `SIGNOFF PASS
+bbrx24_rev2: 31 passed` and `SIGNOFF PASS bbrx_eco1: 31 passed`, marked as a
+release with nothing left out, in the modes `wlan`, `cellular` and `shift` at
+every corner.
 
 One miss stays open at each level: the shortest `clk_core` phase at the
 merge output, 453.83 ps at SS in `bbrx24_rev2` and 431.05 ps in `bbrx_eco1`,

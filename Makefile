@@ -89,7 +89,7 @@ eco-sources:
 	fi
 
 .PHONY: all synth floorplan global place picture cts repair global-route detail-route finish gds \
-  routed-picture power-sources views ci ci-flow equivalence early check-floorplan reset-check \
+  routed-picture power-sources views ci ci-flow equivalence early check-floorplan reset-check restart-probe \
   bench test clean
 
 all: place picture gds routed-picture power-sources views
@@ -263,6 +263,35 @@ reset-check: $(SOURCES)
 	@$(call simulate,$(BUILD)/reset/files.f,bbrx_reset_tb,$(BUILD)/reset/reset.log) \
 	  || { grep -m5 "RESET FAIL\|rror" $(BUILD)/reset/reset.log; false; }
 	@grep "^RESET PASS" $(BUILD)/reset/reset.log
+
+# RESTART PROBE
+# The first sample taken after a core reset, alone or with smp_rst_n also low, at both sample
+# rates: random resets after a power-on in one run per rate and seed (the last two seeds with
+# core resets of at most two clk_smp cycles), and power-on resets from a random sample-side start,
+# one per run. The tally checks every result against the rules of the interface description.
+RESTART_OUT = $(BUILD)/restart
+RESTART_RATES := 44 15.36
+RESTART_SEEDS := 1 2 3 4
+RESTART_STARTS := 40
+.PHONY: restart-probe
+restart-probe: $(SOURCES)
+	@rm -rf $(RESTART_OUT) && mkdir -p $(RESTART_OUT)
+	@printf '%s\n' +define+BBRX_TAPS=$(TAPS) $(RTL) $(MODELS)/*.sv tests/reset/bbrx_restart_probe.sv \
+	  > $(RESTART_OUT)/files.f
+	@failed=0; \
+	for rate in $(RESTART_RATES); do \
+	  for seed in $(RESTART_SEEDS); do \
+	    cycles=$$([ $$seed -le 2 ] && echo 8 || echo 2); \
+	    $(call simulate_run,$(RESTART_OUT)/files.f,bbrx_restart_probe,+rate_msps=$$rate +seed=$$seed \
+	      +tries=1500 +max_cycles=$$cycles,$(RESTART_OUT)/tries_$${rate}_$$seed.log) || failed=1; \
+	  done; \
+	  for start in $$(seq 1 $(RESTART_STARTS)); do \
+	    $(call simulate_run,$(RESTART_OUT)/files.f,bbrx_restart_probe,+rate_msps=$$rate +seed=$$start \
+	      +poweron,$(RESTART_OUT)/start_$${rate}_$$start.log) || failed=1; \
+	  done; \
+	done; \
+	[ $$failed -eq 0 ] || { echo "restart-probe: a simulation failed"; false; }
+	@python3 tests/reset/restart_tally.py $(RESTART_OUT)/tries_*.log $(RESTART_OUT)/start_*.log
 
 # BENCH RUN
 # One run of the testbench in four-state simulation, named by TEST (TEST=switch runs +test=switch).

@@ -677,9 +677,16 @@ Resets
   is taken when no core reset has ended in the last 11 edges. When
   ``smp_rst_n`` is also low during a core reset and rises after edge j that
   follows the rise of ``core_rst_n``, the first sample taken is at edge
-  max(H, j + 1). H is 7 or 8 as above when ``smp_rst_n`` fell two or more
-  ``clk_smp`` edges before ``core_rst_n``, and 10 or 11 when it fell with
-  ``core_rst_n`` or later.
+  max(H, j + 1). For a core reset that spans two or more rising ``clk_smp``
+  edges, H is 10 or 11 when the first rising ``clk_smp`` edge that finds
+  ``smp_rst_n`` low is the last edge before ``core_rst_n`` falls or one of
+  the next two, and 7 or 8 otherwise. At those three edges the sample side
+  still sees the core running, so it holds its restart request through the
+  core reset, and the core side restarts only once the request has fallen
+  and risen again. For a shorter core reset, and after the power-on reset of
+  *BBRX integration notes*, from which the sample side starts in an unknown
+  state, H is at most 11: the first sample is at an edge from j + 1 to
+  max(11, j + 1). ``make restart-probe`` checks these rules.
 - An AHB transfer in the first cycle after ``hresetn`` rises is taken.
 - A reset of the sample side restarts the delay line (no result until
   4·``TAPS`` new samples).

@@ -224,6 +224,9 @@ delivered level, which builds its own layout from its patched sources into
   mode) in `build/views`: `make views`
 - Every bench run in four-state simulation with the quiet port assertions:
   `make bench-runs`
+- The first sample taken after a core reset, alone or with `smp_rst_n` also
+  low, at both sample rates and from random power-on starts, against the
+  interface's reset rules: `make restart-probe` (runs/restart_probe)
 - Worst paths and the slack of each interface on the final database: `make paths`
 - The correlator's register classes on the placed design: `make correlator-paths`
 - The clock switch on the final netlist with the layout's delays: `make switch-delays`

@@ -628,7 +628,8 @@ designs-check:
 # past global placement, are left to their make signoff. The groups run side by side to keep the
 # test near 20 minutes; each writes its own log.
 TEST_GROUPS := base derivative eco revision
-TEST_STEPS_base := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check
+TEST_STEPS_base := designs-check bench bench-runs ci-flow equivalence early check-floorplan reset-check \
+  restart-probe
 TEST_STEPS_derivative := bench:bbrx24 ci-flow:bbrx24 equivalence:bbrx24 early:bbrx24 check-floorplan:bbrx24
 TEST_STEPS_eco := bench:bbrx_eco1 ci-flow:bbrx_eco1 equivalence:bbrx_eco1 early:bbrx_eco1 check-floorplan:bbrx_eco1
 TEST_STEPS_revision := bench:bbrx24_rev2 ci-flow:bbrx24_rev2 equivalence:bbrx24_rev2 early:bbrx24_rev2 \

@@ -339,3 +339,69 @@ Not checked
 - This run is not part of sign-off, whose shift mode still holds
   ``scan_en``. The figures above rest on the same extraction and libraries
   as the stage reports.
+
+Release 2.1 layouts
+-------------------
+
+The same command on the final databases of release 2.1 (a clean clone of
+1ad576f, whose final DEF files have the hashes 3e189ef1... for
+``bbrx_eco1`` and f51f1eb1... for ``bbrx24_rev2``):
+``make scan-enable CONFIG=bbrx_eco1`` at SS and FF, and
+``make scan-enable CONFIG=bbrx24_rev2`` at SS, TT and FF. No database or
+constraint file changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``bbrx_eco1``
+     - ``bbrx24_rev2``
+   * - End pins (scan flop SE, clock gate SE)
+     - 11,356 (11,321, 35)
+     - 12,981 (12,946, 35)
+   * - End pins timed in the shift mode as released
+     - 0
+     - 0
+   * - Buffers and inverters in the tree
+     - 686
+     - 761
+   * - Stages from the pin to an end pin
+     - 3 to 18
+     - 4 to 17
+   * - Loads of the port net, largest fanout of a tree net
+     - 1, 44
+     - 1, 44
+   * - Delay from the input delay to the latest SE pin, SS / FF
+     - 1,615.1 / 790.0 ps
+     - 1,466.6 / 714.1 ps
+   * - Slowest transition at any end pin, SS / FF
+     - 165.3 / 98.0 ps
+     - 183.7 / 87.9 ps
+   * - Max slew and max capacitance violations on the tree
+     - 0 and 0 at both corners
+     - 0 and 0 at all three corners
+   * - Worst SE setup slack, SS / FF
+     - +3,990.9 / +4,856.9 ps
+     - +4,123.1 / +4,923.1 ps
+   * - Worst SE hold slack, SS / FF
+     - +81.8 / +25.0 ps
+     - +88.2 / +39.8 ps
+   * - Worst SE setup and hold slack at TT
+     -
+     - +4,636.6 and +59.7 ps
+   * - D and enable slacks that changed with ``scan_en`` free
+     - 0 of 11,373 pins
+     - 0 of 13,018 pins (20 spare flops untimed)
+   * - Worst capture slack, setup (``u_clkctl``) / hold, SS
+     - +781.9 / +45.3 ps
+     - +791.2 / +43.2 ps
+   * - Worst capture slack, setup (``u_clkctl``) / hold, FF
+     - +851.6 / +12.1 ps
+     - +856.4 / +9.7 ps
+
+Every SE pin is timed once ``scan_en`` is free, and every slack is positive
+at every corner run. The capture slacks are those that the shift mode as
+released already gives. At SS the worst SE setup ends at
+``u_slice[6].accumulator[1][3]`` in ``bbrx_eco1`` and at the delay line flop
+``u_mf.u_line.entry[65][33]`` in ``bbrx24_rev2``, and the worst SE hold at
+``u_symout.queue_word[1][12]`` and ``u_mf.u_line.entry[0][32]``.

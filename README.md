@@ -143,8 +143,9 @@ Not checked, or checked only in part:
 
 - The scan-enable network is not timed in the `shift` mode, which holds
   `scan_en` at 1. The separate timing run with `scan_en` free
-  (runs/scan_enable) was made on the layouts of release 1.1 and is not
-  repeated on those of 2.1.
+  (runs/scan_enable, section Release 2.1 layouts) timed every SE pin of
+  both delivered levels with positive slack, at SS and FF, and at TT for
+  `bbrx24_rev2`; it is not part of `make signoff`.
 - The sign-off's rtl check rests 93 (`bbrx_eco1`) and 117 (`bbrx24_rev2`)
   compare points on random cycles, and its gate-level runs and equivalence
   hold `scan_en` and `test_mode` at 0.
@@ -217,7 +218,7 @@ delivered level, which builds its own layout from its patched sources into
   flow through global placement, the early sign-off, the floorplan check and
   the equivalence proof. The mutants, coverage and four-state runs of the
   other configurations, the layouts past global placement and their checks
-  are left to `make signoff`, to keep CI near 20 minutes: on a clean clone the 23 steps took 9 min 48 s
+  are left to `make signoff`, to keep CI near 20 minutes: on a clean clone of f2f0d91 the 24 steps took 8 min 54 s
 - Flow through detailed placement with timing reports: `make place`
 - Placed layout picture: `make picture`
 - Hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per

@@ -77,6 +77,40 @@ stopped, and the others came 2.1 to 65.1 ns before a stop. The run does not
 assert that a sample waits across every stop, because the stop lasts only 2
 to 3.5 ns and the write lands within a few ns of its aim.
 
+Switch of ``bbrx_eco1`` on a 1 fs grid
+---------------------------------------
+
+``make switch-fine CONFIG=bbrx_eco1`` in the clean clone of release 2.1
+(1ad576f), on the final netlist and extraction of that release: the same
+run with delays written to 0.001 ps, a 1 fs time grid and ``clk_wl`` at
+exactly 909.091 ps, with the merge gate's shortest phases against half that
+period. Each corner took 71 to 75 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_wl`` to ``clk_cl``
+     - ``clk_cl`` to ``clk_wl``
+     - Symbol halves, mismatches
+     - Shortest merge phase, high / low
+   * - SS delays
+     - 6.245 ns
+     - 6.521 ns
+     - 2,244, 0
+     - 477.892 / 431.199 ps
+   * - FF delays
+     - 6.260 ns
+     - 6.327 ns
+     - 2,250, 0
+     - 465.721 / 443.370 ps
+
+Both corners passed the testbench with 0 errors and 0 timing checks missed
+after power-on. The low phase misses 454.545 ps by 23.346 ps at SS and
+11.175 ps at FF; the clock-edge report of the same layout gives 431.05 ps
+at SS. The OR3x4 merge falls slower than it rises at both corners, so the
+low phase is the short one at both.
+
 Earlier run at 12 passes
 ------------------------
 

@@ -110,7 +110,7 @@ releases are in their run records.
 | Clock switch during the sustained workload, clk_wl to clk_cl | 7.81 ns | 6.03 ns (RTL), 6.24 ns SS and 6.26 ns FF (final netlist with delays) | 5.33 ns (RTL), 6.71 ns SS and 5.24 ns FF (final netlist with delays), 6.71 ns SS and 6.53 ns FF (1 fs run) |
 | Clock switch during the sustained workload, clk_cl to clk_wl | 7.81 ns | 5.93 ns (RTL), 6.75 ns SS and 6.15 ns FF (final netlist with delays) | 5.63 ns (RTL), 6.82 ns SS and 6.64 ns FF (final netlist with delays), 7.03 ns SS and 5.94 ns FF (1 fs run) |
 | Switch output against the model, during the sustained workload | bit-exact | 0 mismatches (2,188 symbol halves in the bench; 2,240 SS and 2,212 FF with delays), `CUTS` 0 | 0 mismatches (2,732 symbol halves in the bench; 2,854 SS and 2,844 FF with delays), `CUTS` 0 |
-| Shortest clk_core phase | 454.5 ps | **open**: 455 ps (RTL), but 431.05 ps low at SS at the merge gate with the layout's delays (416.6 ps at the lowest port register) | **open**: 453.83 ps high at SS and 453.93 ps low at FF at the merge output (clock-edge report), 453.723 ps and 453.930 ps in the 1 fs runs, against 454.545 ps |
+| Shortest clk_core phase | 454.5 ps | **open**: 455 ps (RTL), but 431.05 ps low at SS at the merge gate with the layout's delays (416.6 ps at the lowest port register), 431.199 ps at SS and 443.370 ps at FF in the 1 fs runs | **open**: 453.83 ps high at SS and 453.93 ps low at FF at the merge output (clock-edge report), 453.723 ps and 453.930 ps in the 1 fs runs, against 454.545 ps |
 | Quiet ports in a switch | assertions hold | 4 assertions hold in all 12 runs in four-state simulation, and fire on a planted fault; the sign-off bench cannot carry them | the same |
 | Equivalence, RTL to final netlist | proved | patched RTL = stitched and stitched = final (46,068 points) | patched RTL = stitched and stitched = final (52,648 points) |
 | Scan shift, 16 chains | every chain | 11,321 flops, 0 wrong bits, stitched and final netlists | 12,946 flops, 0 wrong bits, stitched and final netlists; the 20 spare flops are off-chain |
@@ -157,9 +157,9 @@ Not checked, or checked only in part:
 - The switch run does not assert that a sample waits in the FIFO across
   every clock stop. In the SS run of `bbrx24_rev2` one sample entered during
   a stop and the others came 2.1 to 65.1 ns before one (runs/clock_switch).
-- `bbrx_eco1`'s merge phase comes from `make clock-edges` on the same
-  layout, which its `make signoff` does not run, and it has no 1 fs switch
-  run.
+- `bbrx_eco1`'s merge phase comes from `make clock-edges` and
+  `make switch-fine` on the same layout (runs/clock_switch), which its
+  `make signoff` does not run.
 - An overflow can cost six samples after the gap, because a sample refused
   in the cycle in which the core starts to empty the FIFO raises the flag
   again and restarts the line a second time. *BBRX interface*, section

@@ -624,3 +624,85 @@ Those of ``bbrx24_eco1`` are rows 9 to 13 of columns 0 and 1, rows 8, 9,
 13 of columns 6 to 9, and c10r12 and c11r12. Each of the 13
 draws ran to the end with the deck finished on every cut, and ``make
 eco-windows`` passes on each level with the runs above.
+
+Release 2.1 layouts
+-------------------
+
+Both delivered levels of release 2.1 are new layouts, so every window of
+each is new to the draws. We rebuilt them in a clean clone at commit
+2f68c16 with an empty build folder (``make gds CONFIG=bbrx_eco1`` and
+``CONFIG=bbrx24_rev2``). Their final DEF files equal those of the release
+record by sha256 (``3e189ef1...2c41`` and ``f51f1eb1...5f27``). The GDS
+files are new streams of the same DEF (``376c4fb3...b869`` and
+``61e0427d...5dea``), and every run below is of these files.
+
+Seeds were chosen as for the ECO layouts. Each of seeds 1 to 40
+(``bbrx_eco1``) and 2 to 40 (``bbrx24_rev2``) was started with ``-j 3`` and
+stopped once its cuts were written, about 3.5 minutes in, and
+``tests/drc/drc_windows.py --candidate`` placed the cuts. Seeds were then
+run to the end in the order of the windows that each adds to those before
+it, and the seeds that add two windows or fewer were left out for time. In
+``bbrx24_rev2`` seed 1 was run in full first, and seeds 7 and 16 were chosen
+from the first 19 probes. A full draw took 1,483 to 1,932 s with four or
+five draws side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Seeds run to the end (windows placed, new, placed after the run)
+     - Windows placed
+     - Violations
+   * - ``bbrx_eco1``
+     - 1 (69, 69, 69), 2 (68, 50, 119), 3 (68, 35, 154), 6 (68, 26, 180),
+       12 (69, 25, 205), 14 (69, 11, 216), 15 (68, 11, 227), 21 (69, 5, 232),
+       27 (69, 9, 241), 28 (69, 3, 244), 33 (69, 5, 249), 40 (68, 4, 253)
+     - 253 of 345
+     - 0 in every draw
+   * - ``bbrx24_rev2``
+     - 1 (77, 77, 77), 3 (76, 55, 132), 4 (75, 35, 167), 7 (77, 28, 195),
+       8 (77, 20, 215), 12 (76, 15, 230), 13 (77, 9, 239), 16 (77, 7, 246),
+       18 (76, 5, 251), 22 (76, 7, 258), 24 (77, 4, 262), 33 (76, 5, 267)
+     - 267 of 384
+     - 0 in every draw
+
+Every drc check passed (``PASS drc 3 of 3 items passed``), and every cut
+that held more than a tap cell was placed on exactly one window. The 5
+(``bbrx_eco1``) and 8 (``bbrx24_rev2``) empty cuts each checked a window
+with nothing drawn. The probes of the seeds left out reach 6 and 9 more
+windows, so the draws could place at most 259 and 276.
+
+Windows never placed
+~~~~~~~~~~~~~~~~~~~~
+
+In ``bbrx_eco1`` the 77 windows of the notch have nothing drawn, and 15
+windows that hold shapes were never placed. Their V1 vias, counted in the
+GDS inside the window, against a median of 11,192 in the windows that have
+any:
+
+- over the memories: c06r04, c06r06, c06r09 and c06r10 (0 vias), and
+  c12r05 and c12r06 over the FIFO macro (74);
+- beside the memories: c08r10, c11r10 and c11r11 (4,398 to 4,734), and
+  c22r07 at the notch's south edge (4,199);
+- ordinary logic on the south and north edges: c10r00, c10r01, c08r14,
+  c09r14 and c10r14 (8,910 to 10,128).
+
+In ``bbrx24_rev2`` 40 windows that hold shapes were never placed, and the 77
+windows with nothing drawn all lie in the notch:
+
+- 19 windows of the notch along its edges, c12r08 to c23r08 and c12r09 to
+  c12r15, whose only shapes are those of the core that reach into them
+  (c12r08, c20r08 and c12r12 hold no V1 via);
+- over and beside the eight banks: c04r03, c09r04, c04r06, c06r06, c07r06,
+  c09r06, c04r09, c09r09, c06r10, c09r10, c06r11 and c09r11 (0 to 2,875
+  vias);
+- ordinary logic on the south and north edges: c10r00, c11r00, c09r01,
+  c10r01, c00r13, c08r14, c09r14, c09r15 and c11r15 (7,584 to 10,235, against
+  a median of 10,896).
+
+As on the earlier layouts, the draw rarely takes a window with few signal
+wires, and we don't know why the windows of the middle columns at the south
+and north edges are never drawn. The memory windows hold the macros'
+black-box outlines and the wires over them. The windows with ordinary logic
+(5 and 9) were never checked by the deck, and the layouts are signed off on
+the sign-off's own draw, as every release was.

@@ -247,3 +247,39 @@ Runs
      - 0
      - 10,572.2 / 9,566.8 um2 of cells
      - repairs_2_1, release_2_1
+   * - first sample after a core reset with smp_rst_n low, RTL probe at both sample rates, commit 1566772
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - restart_probe
+   * - scan enable with scan_en free, release 2.1 layouts of bbrx_eco1 and bbrx24_rev2
+     - timing only
+     - SE pins: +3,990.9 (bbrx_eco1), +4,123.1 (bbrx24_rev2) at SS
+     - 0
+     - SE pins: +25.0, +39.8 (FF)
+     -
+     -
+     -
+     - scan_enable
+   * - clock switch of bbrx_eco1 on a 1 fs grid, release 2.1 layout
+     - simulation
+     - clk_core low phase 431.199 (SS), 443.370 (FF) at the merge
+     -
+     -
+     -
+     -
+     -
+     - clock_switch
+   * - DRC window draws on the release 2.1 layouts, 12 runs of each level, clean clone of 2f68c16
+     - DRC only
+     -
+     -
+     -
+     -
+     - 0 in every draw, 253 of 345 (bbrx_eco1) and 267 of 384 (bbrx24_rev2) windows
+     -
+     - drc_windows

@@ -127,7 +127,7 @@ releases are in their run records.
 | Power on the workload, TT | none | 62.13 mW (estimate) | 63.98 mW (estimate) |
 | Mean port-register latency against the figures published for `bbrx24` (230.1 / 176.1 / 147.3 ps) | within 10 ps | — | wlan +4.1 / +2.8 / +3.1 ps, cellular +7.5 / +5.4 / +5.2 ps at SS / TT / FF |
 | Spare cells for metal changes | about 20 groups | — | 20 groups of 14 cells, 26.8 um2, fixed, off the chains |
-| DRC, LVS, router violations | none | 0, pass, 0 (the sign-off draw of windows) | 0, pass, 0 (the sign-off draw of windows) |
+| DRC, LVS, router violations | none | 0, pass, 0 (the sign-off draw of windows); 0 in 12 further draws, 253 of 345 windows | 0, pass, 0 (the sign-off draw of windows); 0 in 12 further draws, 267 of 384 windows |
 
 `bbrx_eco1` keeps the OR3x4 merge gate of `bbrx`, which falls 23.5 ps slower
 than it rises, so every low phase of a running clock is shorter than half
@@ -152,8 +152,12 @@ Not checked, or checked only in part:
 - The memories have typical views only, so the figures that rest on them are
   estimates.
 - The DRC deck checks a draw of about a fifth of the windows per run: 69 of
-  345 in `bbrx_eco1` and 77 of 384 in `bbrx24_rev2`. No further draws were
-  run on the layouts of 2.1.
+  345 in `bbrx_eco1` and 77 of 384 in `bbrx24_rev2`. Twelve further draws
+  of each layout, with 0 violations, placed 253 and 267 windows
+  (runs/drc_windows, section Release 2.1 layouts). Never checked: 15 and
+  40 windows that hold shapes (19 of the 40 at the notch's edges, holding
+  only the core's edge, and most of the rest over the memories), 5 and 9 of
+  them ordinary logic on the south and north edges.
 - The switch run does not assert that a sample waits in the FIFO across
   every clock stop. In the SS run of `bbrx24_rev2` one sample entered during
   a stop and the others came 2.1 to 65.1 ns before one (runs/clock_switch).

@@ -222,7 +222,8 @@ delivered level, which builds its own layout from its patched sources into
   flow through global placement, the early sign-off, the floorplan check and
   the equivalence proof. The mutants, coverage and four-state runs of the
   other configurations, the layouts past global placement and their checks
-  are left to `make signoff`, to keep CI near 20 minutes: on a clean clone of f2f0d91 the 24 steps took 8 min 54 s
+  are left to `make signoff`, to keep CI near 20 minutes: on clean clones the 24 steps took 8 min 54 s (f2f0d91) and 15 min 8 s
+  (f59ca35, on an idle machine with PATH alone in the environment)
 - Flow through detailed placement with timing reports: `make place`
 - Placed layout picture: `make picture`
 - Hand-off views (GDS, LEF, Liberty per mode and corner, netlists, SPEF, SDC per
